@@ -128,7 +128,7 @@ Top level (``braintree_cqm``)
      - shift clocks, 200 MHz, B trailing A by 2.5 ns
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 52, 52
+     - 102, 102
      - scan chains (see Test)
 
 Slice (``cqm_slice``)
@@ -254,7 +254,7 @@ numbers (8 bits). Its ports are driven and sampled by the top alone.
      - test control and the slice's shift clock
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 10, 10
+     - 18, 18
      - scan chains
 
 Event path
@@ -568,5 +568,5 @@ Test
 ====
 
 ``scan_in`` and ``scan_out`` of the top hold, from bit 0 up, the top's own
-chains (12, on ``scan_clk_a``), then ten chains for each slice in slice order.
+chains (30, on ``scan_clk_a``), then 18 chains for each slice in slice order.
 Slices 0 and 2 shift on ``scan_clk_a`` and slices 1 and 3 on ``scan_clk_b``.
