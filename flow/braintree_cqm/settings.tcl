@@ -1,0 +1,101 @@
+set thread_count 4
+
+# VIEWS
+
+set slice_views build/cqm_slice/place
+set macro_lefs [list \
+  $kit/lef/fakeram7_2048x39.lef \
+  $kit/lef/fakeram7_256x32.lef \
+  $slice_views/cqm_slice.lef]
+set macro_libs [list \
+  $kit/lib/NLDM/fakeram7_2048x39.lib \
+  $kit/lib/NLDM/fakeram7_256x32.lib \
+  $slice_views/cqm_slice_ss.lib]
+
+# FLOORPLAN
+
+set core_margin_x 0.432
+set core_margin_y 0.270
+set outline_grid_x 0.432
+set ingress_height 30.0                  ;# engine buses under the slice row
+set egress_height 34.0                   ;# write buses and crossbar over it
+set west_strip 22.0                      ;# APB, registers, vector base, interrupt merge
+set slice_channel 10.0
+set map_channel 10.0
+set macro_halo 2.0
+set macro_grid_y 0.048
+
+# Slices land on a grid that keeps their sites, M3 to M5 tracks and rows in
+# step with the top's.
+set slice_grid_x 1.728
+set slice_grid_y 4.320
+
+# Macro pins face the logic: the map RAMs' towards the slices, the vector
+# base RAM's towards the west strip.
+set macro_orientations {
+  *map_rx*   MY
+  *map_tx*   R0
+  *vec_base* R0
+  *slice*    R0
+}
+set max_channel 12.0
+
+set slice_master cqm_slice
+set map_master fakeram7_2048x39
+set vector_master fakeram7_256x32
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+
+# Name, edge, span along the edge (fractions from its start) and ports.
+set pin_groups {
+  receive  bottom 0.12 0.40 {rx_cmpl_*}
+  doorbell bottom 0.45 0.55 {db_*}
+  transmit bottom 0.60 0.88 {tx_cmpl_*}
+  write    top    0.333 0.667 {wr0_* wr1_*}
+  interrupt left  0.70 0.90 {irq_*}
+  apb      left   0.40 0.70 {apb_p*}
+  clocks   left   0.30 0.40 {core_clk core_rst_n apb_clk apb_rst_n}
+  test     left   0.05 0.30 {scan_* test_mode}
+}
+set pin_layers_vertical {M5 M7}
+set pin_layers_horizontal {M4 M6}
+
+# POWER
+
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 4.32
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 4.32
+set m7_width 0.544
+set m7_spacing 0.256
+set m7_pitch 10.8
+set bump_pitch 50.0                      ;# VDD and VSS bumps each
+set mesh_width 1.6
+
+# ROUTING
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# SCAN
+
+set scan_chains 30
+set scan_chain_min 291
+set scan_chain_max 320
+set scan_port_offset 0                   ;# own chains on scan_in[29:0], slices above
+set scan_pin_edge left
+set scan_clock_ports {scan_clk_a scan_clk_b}
+set scan_clock_port scan_clk_a
+set sync_first_stage {*sync*stage1*}
+set scan_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+
+# PLACEMENT
+
+set place_density 0.60
