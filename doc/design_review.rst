@@ -1,0 +1,217 @@
+===========================
+braintree-cqm design review
+===========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it, recomputed its budgets and reported only the faults they could show. The
+first review gave DR-01 to DR-20, and a second review of the revised plan gave
+DR-21 to DR-25. Every fix is now in the plan and the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - A ring armed with threshold 1 fires in S2 (cycle 8) while its entry is
+       still in the formatter. With both write ports not ready for 10 cycles,
+       the interrupt leaves before its entry.
+     - serious
+     - Each interrupt carries its slice's count of produced entries as a tag.
+       The top releases it only when that slice's accepted entries reach the
+       tag.
+     - ``backpressure`` run, ``ring_protocol.m`` invariant "interrupt after
+       its entries"
+   * - DR-02
+     - Both engines stream into ring 4 of slice 0, so bank 0 is read every
+       cycle. Ring 6 in bank 0 has a timer running and is never probed, and its
+       interrupt waits for the end of the stream.
+     - serious
+     - An op on the same ring as the op ahead of it skips its bank read. A
+       probe that has waited 16 cycles takes one op slot.
+     - ``timers`` run (stream into one ring with a timer due in the same bank,
+       sweep bound)
+   * - DR-03
+     - The sweep probes an expired ring every cycle while its timer op waits,
+       and queues about 20 timer ops for one expiry. The queue floods and arms
+       wait hundreds of cycles.
+     - serious
+     - The sweep holds at most one timer op and probes no ring with an op in
+       flight.
+     - ``ring_pipe.m`` invariant "one timer op per expiry", ``timers`` run
+       (one interrupt per expiry)
+   * - DR-04
+     - A ring is re-created with size 256 while its state still holds producer
+       index 1,000. The next entry lands 64,000 bytes past the base.
+     - serious
+     - A context write issues a ring-init op through the pipeline, which clears
+       the state word and the timer bit.
+     - ``ring_init`` run
+   * - DR-05
+     - After reset the ring context is unknown. The first arm reads X and
+       drives an unknown interrupt.
+     - serious
+     - The context has an enable bit, which the init sweep clears. Ops on a
+       disabled ring are dropped and counted.
+     - four-state reset simulation, ``core_reset`` and ``apb`` runs (events to
+       an unconfigured ring right after init)
+   * - DR-06
+     - Both write ports are not ready for 50 cycles while a ring streams. Four
+       ops are in flight behind two queue slots, so an entry is lost and the
+       ring has a hole.
+     - serious
+     - A registered flag stalls S0 to the formatter when the output or
+       interrupt queue cannot take an entry next cycle. S1 holds its data and
+       forwarding covers the stalled ops.
+     - ``backpressure`` run, ``ring_pipe.m`` invariants "no entry lost under
+       stall" and "data"
+   * - DR-07
+     - BIST started in mid-traffic writes March patterns under live lookups.
+       Entries go to address 0xFFFF_FFFF_FFFF_FFC0 and map words of all ones
+       cross functions.
+     - serious
+     - BIST starts only with the block quiesced (ports not ready, pipelines
+       drained, sweep stopped, configuration answered with PSLVERR). An init
+       sweep follows it.
+     - ``bist`` run
+   * - DR-08
+     - An APB reset arrives while a table write waits for a slot. The old
+       acknowledge completes the first transfer after reset, which is lost or
+       returns stale data.
+     - serious
+     - The request carries a sequence bit that the acknowledge echoes. After an
+       APB reset the bridge answers PSLVERR until the core side is idle, then
+       adopts its sequence bit.
+     - ``apb_reset`` run
+   * - DR-09
+     - ``wr_ready`` (500 ps outside) through the 2-of-4 match to the queue pop
+       in the slice arrives at 1,065 ps against 934 ps.
+     - serious
+     - Each write port has a 2-entry output stage. The match and the pop use
+       registered state only, and ``wrN_ready`` reaches only its own output
+       stage.
+     - signoff slack and sdc at the top, with ``wr0_ready`` and ``wr1_ready``
+       held to their budget
+   * - DR-10
+     - A full doorbell FIFO of a busy slice must not block the others, but a
+       combinational ``db_ready`` from ``db_ring`` leaves 70 ps for 155 ps of
+       logic.
+     - serious
+     - ``db_ready`` is registered and a full FIFO holds the port, as the
+       interface specification states. Slices serve doorbells ahead of events.
+     - ``doorbell`` run
+   * - DR-11
+     - An IR split of 1.9% top and 0.5% slice fails. With one source point per
+       bump, the SRAM power of the slice row alone gives about 2.5% at the top.
+     - serious
+     - Top 2.0% and slice 0.4% at the workload's power. Bump current is spread
+       over the points under each pad, and the top's mesh is widened over the
+       slice row.
+     - signoff ir at both levels, shift IR script with the levels added
+   * - DR-12
+     - With the ``wr0`` pins over slice 0 and the crossbar at the centre,
+       1,758 wires pass one cut, 92% of its raw tracks.
+     - serious
+     - Crossbar at the centre of the die with both write-request pin groups
+       above it.
+     - floorplan check (pin sides), runs/ record of the top's global route
+       with its congestion map
+   * - DR-13
+     - Ingress strip, slices and egress strip need 30 + 128 + 34 = 192 um,
+       more than a 190 um die.
+     - minor
+     - Die about 390 x 194 um, fixed at RTL freeze.
+     - floorplan check
+   * - DR-14
+     - Chains of 290 to 320 flops differ by 10.3%.
+     - minor
+     - Chains of 291 to 320 flops, with the count taken from the flop count at
+       the chosen queue depth.
+     - chain check
+   * - DR-15
+     - The latency table labelled the RAM reads in mixed cycles.
+     - minor
+     - Table relabelled by cycle, 11 cycles with 3 spare.
+     - ``latency`` run
+   * - DR-16
+     - An arm or timer interrupt needs the ring's function, which no state
+       held.
+     - minor
+     - Function field, and an enable bit, in the ring context.
+     - ``doorbell`` and ``timers`` runs (function and vector of arm and timer
+       interrupts)
+   * - DR-17
+     - An output queue of depth 1 cannot sustain one entry a cycle behind a
+       registered full flag.
+     - minor
+     - Depths in use are 2 to 4.
+     - ``workload`` and ``single_ring`` throughput figures
+   * - DR-18
+     - A ready flop with a synchronous reset is still 1 at the edge at which
+       reset asserts, so a record is accepted in reset.
+     - minor
+     - Every ready and output valid is gated by its reset synchronizer's
+       output.
+     - ``core_reset`` run
+   * - DR-19
+     - A 16-bit consumer index without a wrap bit makes a full ring look
+       empty.
+     - minor
+     - Free-running 16-bit indices with power-of-two sizes up to 2^15. A full
+       ring drops the event and sets overflow.
+     - ``full_ring`` run, ``ring_protocol.m`` invariant "no overwrite"
+   * - DR-20
+     - An entry held at one write port holds every later interrupt of its
+       slice.
+     - minor
+     - None. Kept by design, because the release works per slice, and stated
+       in the interface specification (Interrupts).
+     - ``backpressure`` run
+   * - DR-21
+     - One slice uses both write ports. Entries 1 to 4 are accepted, entry 5
+       is held at ``wr0`` and entry 6 is accepted at ``wr1``. The accepted
+       count reaches 5, and the interrupt tagged 5 leaves before its entry.
+     - serious
+     - Each output-stage entry keeps its slice and sequence number. An
+       interrupt leaves only when every entry of its slice numbered up to the
+       tag has been accepted.
+     - ``backpressure`` run (``wr0`` stalled while ``wr1`` flows, threshold
+       1), ``ring_protocol.m`` invariant "interrupt after its entries"
+   * - DR-22
+     - Software cannot tell when a disabled ring has stopped writing to host
+       memory. An old entry held at ``wr0`` overwrites the first entry of the
+       re-created ring.
+     - serious
+     - ``FENCE`` register, a snapshot of every slice's produced entry and
+       interrupt counts that reads 1 once all have been accepted. Software
+       fences before it frees or re-creates a ring.
+     - ``ring_init`` run
+   * - DR-23
+     - The first lap writes phase 0, which zeroed memory already shows, so the
+       host takes unwritten slots as entries.
+     - serious
+     - The phase is the inverse of producer index bit ``log2 size``, so the
+       first lap writes 1. Software zeroes a ring before it creates it.
+     - ``ring_init`` and ``workload`` runs (phase of every entry checked
+       against the rule)
+   * - DR-24
+     - A full armed ring under steady traffic never gets its timer interrupt.
+       Dropped events do not count, and the ring is always in flight, so the
+       sweep never probes it.
+     - serious
+     - For a running ring in flight the sweep issues a timer op without a
+       probe, and the op's own armed and deadline checks decide.
+     - ``timers`` run (full armed ring under traffic), ``ring_pipe.m``
+   * - DR-25
+     - The power workload could meet its rate with slice 0 at half load or
+       idle.
+     - serious
+     - Through the power window slices 0 and 1 each take one event every cycle
+       with changing rings and data. That activity is used for IR at both
+       levels.
+     - ``workload`` run, signoff power and ir
