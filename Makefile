@@ -1,0 +1,32 @@
+LEVELS := cqm_slice braintree_cqm
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test ci-function ci-flow ci-equiv ci-early ci-floorplan model signoff views clean
+
+all: test
+
+include tools/synth.mk
+include tools/layout.mk
+include model/model.mk
+
+# CI
+test: ci-function ci-flow ci-equiv ci-early ci-floorplan
+
+ci-function:
+	signoff lock
+	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/cqm_slice
+	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/braintree_cqm
+
+ci-flow: gpl-cqm_slice
+
+ci-equiv: eqcheck-cqm_slice
+
+ci-early: gpl-cqm_slice synth-braintree_cqm
+	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --early build/cqm_slice/gpl/cqm_slice.def --out build/signoff_ci/cqm_slice.early
+	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --early build/braintree_cqm/synth/braintree_cqm.v --out build/signoff_ci/braintree_cqm.early
+
+ci-floorplan: gpl-cqm_slice
+	$(MAKE) check-floorplan-cqm_slice
+
+clean:
+	rm -rf build/*
