@@ -71,7 +71,10 @@
     "top": "braintree_cqm_tb",
     "files": [
       "model/cqm_ref_model.sv",
-      "tb/*.sv"
+      "tb/cqm_scoreboard.sv",
+      "tb/cqm_apb_if.sv",
+      "tb/cqm_registers.sv",
+      "tb/braintree_cqm_tb.sv"
     ],
     "inc": [],
     "data": [],

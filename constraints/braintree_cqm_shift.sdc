@@ -21,7 +21,7 @@ source /opt/signoff/sdc.tcl
 # SCAN CHAINS
 # The top's own chains come first, then those of each slice in slice order.
 # Each chain is timed against the clock it shifts on.
-set top_chains 30
+set top_chains 31
 set slice_chains 18
 set chains_a {}
 set chains_b {}

@@ -54,7 +54,10 @@
       "rtl/cqm_regs.sv",
       "rtl/braintree_cqm.sv",
       "model/cqm_ref_model.sv",
-      "tb/*.sv"
+      "tb/cqm_scoreboard.sv",
+      "tb/cqm_apb_if.sv",
+      "tb/cqm_registers.sv",
+      "tb/braintree_cqm_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -128,7 +128,7 @@ Top level (``braintree_cqm``)
      - shift clocks, 200 MHz, B trailing A by 2.5 ns
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 102, 102
+     - 103, 103
      - scan chains (see Test)
 
 Slice (``cqm_slice``)
@@ -568,5 +568,5 @@ Test
 ====
 
 ``scan_in`` and ``scan_out`` of the top hold, from bit 0 up, the top's own
-chains (30, on ``scan_clk_a``), then 18 chains for each slice in slice order.
+chains (31, on ``scan_clk_a``), then 18 chains for each slice in slice order.
 Slices 0 and 2 shift on ``scan_clk_a`` and slices 1 and 3 on ``scan_clk_b``.

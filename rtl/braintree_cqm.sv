@@ -55,8 +55,8 @@ module braintree_cqm (
   input  logic         scan_en,
   input  logic         scan_clk_a,
   input  logic         scan_clk_b,
-  input  logic [101:0] scan_in,
-  output logic [101:0] scan_out
+  input  logic [102:0] scan_in,
+  output logic [102:0] scan_out
 );
 
   // CLOCKS AND RESETS
@@ -320,8 +320,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_a),
-    .scan_in     (scan_in[47:30]),
-    .scan_out    (scan_out[47:30])
+    .scan_in     (scan_in[48:31]),
+    .scan_out    (scan_out[48:31])
   );
 
   cqm_slice u_slice1 (
@@ -366,8 +366,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_b),
-    .scan_in     (scan_in[65:48]),
-    .scan_out    (scan_out[65:48])
+    .scan_in     (scan_in[66:49]),
+    .scan_out    (scan_out[66:49])
   );
 
   cqm_slice u_slice2 (
@@ -412,8 +412,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_a),
-    .scan_in     (scan_in[83:66]),
-    .scan_out    (scan_out[83:66])
+    .scan_in     (scan_in[84:67]),
+    .scan_out    (scan_out[84:67])
   );
 
   cqm_slice u_slice3 (
@@ -458,15 +458,15 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_b),
-    .scan_in     (scan_in[101:84]),
-    .scan_out    (scan_out[101:84])
+    .scan_in     (scan_in[102:85]),
+    .scan_out    (scan_out[102:85])
   );
 
   // The top's own chains are stitched in layout.
-  assign scan_out[29:0] = '0;
+  assign scan_out[30:0] = '0;
 
   logic unused_scan_in;
-  assign unused_scan_in = ^scan_in[29:0];
+  assign unused_scan_in = ^scan_in[30:0];
 
   // CROSSBAR
   logic [3:0][15:0] entries_accepted;
@@ -566,19 +566,19 @@ module braintree_cqm (
   logic        map_rx_bist_en;
   logic        map_rx_bist_we;
   logic [10:0] map_rx_bist_addr;
-  logic [38:0] map_rx_bist_wdata;
+  logic        map_rx_bist_fill;
   logic [38:0] map_rx_bist_rdata;
   logic        map_tx_bist_sel;
   logic        map_tx_bist_en;
   logic        map_tx_bist_we;
   logic [10:0] map_tx_bist_addr;
-  logic [38:0] map_tx_bist_wdata;
+  logic        map_tx_bist_fill;
   logic [38:0] map_tx_bist_rdata;
   logic        vec_bist_sel;
   logic        vec_bist_en;
   logic        vec_bist_we;
   logic [7:0]  vec_bist_addr;
-  logic [31:0] vec_bist_wdata;
+  logic        vec_bist_fill;
   logic [31:0] vec_bist_rdata;
 
   cqm_sram_map u_map_rx (
@@ -593,7 +593,7 @@ module braintree_cqm (
     .bist_en    (map_rx_bist_en),
     .bist_we    (map_rx_bist_we),
     .bist_addr  (map_rx_bist_addr),
-    .bist_wdata (map_rx_bist_wdata),
+    .bist_fill  (map_rx_bist_fill),
     .bist_rdata (map_rx_bist_rdata)
   );
 
@@ -609,7 +609,7 @@ module braintree_cqm (
     .bist_en    (map_tx_bist_en),
     .bist_we    (map_tx_bist_we),
     .bist_addr  (map_tx_bist_addr),
-    .bist_wdata (map_tx_bist_wdata),
+    .bist_fill  (map_tx_bist_fill),
     .bist_rdata (map_tx_bist_rdata)
   );
 
@@ -625,7 +625,7 @@ module braintree_cqm (
     .bist_en    (vec_bist_en),
     .bist_we    (vec_bist_we),
     .bist_addr  (vec_bist_addr),
-    .bist_wdata (vec_bist_wdata),
+    .bist_fill  (vec_bist_fill),
     .bist_rdata (vec_bist_rdata)
   );
 
@@ -640,19 +640,19 @@ module braintree_cqm (
     .map_rx_bist_en    (map_rx_bist_en),
     .map_rx_bist_we    (map_rx_bist_we),
     .map_rx_bist_addr  (map_rx_bist_addr),
-    .map_rx_bist_wdata (map_rx_bist_wdata),
+    .map_rx_bist_fill  (map_rx_bist_fill),
     .map_rx_bist_rdata (map_rx_bist_rdata),
     .map_tx_bist_sel   (map_tx_bist_sel),
     .map_tx_bist_en    (map_tx_bist_en),
     .map_tx_bist_we    (map_tx_bist_we),
     .map_tx_bist_addr  (map_tx_bist_addr),
-    .map_tx_bist_wdata (map_tx_bist_wdata),
+    .map_tx_bist_fill  (map_tx_bist_fill),
     .map_tx_bist_rdata (map_tx_bist_rdata),
     .vec_bist_sel      (vec_bist_sel),
     .vec_bist_en       (vec_bist_en),
     .vec_bist_we       (vec_bist_we),
     .vec_bist_addr     (vec_bist_addr),
-    .vec_bist_wdata    (vec_bist_wdata),
+    .vec_bist_fill     (vec_bist_fill),
     .vec_bist_rdata    (vec_bist_rdata)
   );
 

@@ -122,7 +122,8 @@ module cqm_ingress (
   assign map_wdata = cfg_go ? cfg_wdata : '0;
 
   // EVENT FIFO
-  // A slot takes the record when it leaves the port register and the map word a cycle later.
+  // An entry takes a slot when its record leaves the port register, and the slot takes the
+  // map word a cycle later. The records themselves wait in their own queue further down.
   // The steer unit grants from registered state, and the head leaves a cycle after its grant,
   // so while a grant is pending the entry behind the head is offered.
   logic [DEPTH-1:0] write_ptr;
@@ -133,16 +134,13 @@ module cqm_ingress (
   logic [DEPTH-1:0] slot_full;
   logic [DEPTH-1:0] slot_mapped;
   logic [DEPTH-1:0] slot_ready;
-  logic [38:0]      slot_map    [DEPTH];
-  logic [255:0]     slot_record [DEPTH];
+  logic [38:0]      slot_map [DEPTH];
   logic [2:0]       used;
   logic             head_ready;
   logic             head_mapped;                 // map entry valid
   logic [DEPTH-1:0] behind_ptr;
   logic [35:0]      current_target;              // ring and cookie
   logic [35:0]      behind_target;
-  logic [255:0]     current_record;
-  logic [255:0]     behind_record;
   logic             drop;
   logic             pop;
 
@@ -155,18 +153,14 @@ module cqm_ingress (
     head_ready     = 1'b0;
     head_mapped    = 1'b0;
     current_target = '0;
-    current_record = '0;
     behind_target  = '0;
-    behind_record  = '0;
     offer_valid    = 1'b0;
     offer_slice    = '0;
     for (int i = 0; i < DEPTH; i++) begin
       head_ready     = head_ready     | (read_ptr[i] & slot_ready[i]);
       head_mapped    = head_mapped    | (read_ptr[i] & slot_map[i][38]);
       current_target = current_target | ({36{read_ptr[i]}} & slot_map[i][35:0]);
-      current_record = current_record | ({256{read_ptr[i]}} & slot_record[i]);
       behind_target  = behind_target  | ({36{behind_ptr[i]}} & slot_map[i][35:0]);
-      behind_record  = behind_record  | ({256{behind_ptr[i]}} & slot_record[i]);
       offer_valid    = offer_valid    | (offer_ptr[i] & slot_ready[i] & slot_map[i][38]);
       offer_slice    = offer_slice    | ({2{offer_ptr[i]}} & slot_map[i][37:36]);
     end
@@ -197,50 +191,104 @@ module cqm_ingress (
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_slot
-    logic         slot_clk;
-    logic [255:0] record_q;
-
-    cqm_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (port_valid && write_ptr[i]),
-      .test_enable (scan_en),
-      .gclk        (slot_clk)
-    );
-
-    always_ff @(posedge slot_clk)
-      record_q <= port_record;
-
-    assign slot_record[i] = record_q;
-
     always_ff @(posedge clk) begin
       if (lookup_valid && lookup_ptr[i])
         slot_map[i] <= map_rdata;
     end
   end
 
-  // HEAD REGISTER
+  // HEAD TARGET
   // The head fields cross the die to the transport registers of all four slices, so they
-  // leave from flops. The register takes the offered entry, which is the head in the next
-  // cycle whenever the steer unit grants it. A slot is full from before its offer until
-  // its pop, so no write can overtake the copy. Both candidates are read from the pointer
-  // flops, and the late head_pop only picks one, away from the offer logic.
-  logic         head_clk;
-  logic [35:0]  head_target;
+  // leave from flops. head_target takes the ring and cookie of the offered entry, which is
+  // the head in the next cycle whenever the steer unit grants it. A slot is full from before
+  // its offer until its pop, so no write can overtake the copy. The late head_pop only picks
+  // one of two candidates that the pointer flops select.
+  logic        target_clk;
+  logic [35:0] head_target;
+
+  cqm_clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (offer_valid),
+    .test_enable (scan_en),
+    .gclk        (target_clk)
+  );
+
+  always_ff @(posedge target_clk)
+    head_target <= head_pop ? behind_target : current_target;
+
+  assign head_ring   = head_target[35:28];
+  assign head_cookie = head_target[27:0];
+
+  // RECORDS
+  // The oldest record in the FIFO sits in head_record and the others in a queue of
+  // DEPTH - 1 slots behind it, so the head leaves from flops and no record is held twice.
+  // A record goes straight to head_record when the FIFO is empty, or when its only entry
+  // leaves in the same cycle.
+  localparam int QUEUE_DEPTH = DEPTH - 1;
+
+  logic                   head_full;
+  logic [QUEUE_DEPTH-1:0] queue_write;           // one-hot, like the slot pointers
+  logic [QUEUE_DEPTH-1:0] queue_read;
+  logic [2:0]             queue_count;
+  logic [255:0]           queue_record [QUEUE_DEPTH];
+  logic [255:0]           queue_head;
+  logic                   head_from_queue;
+  logic                   head_from_port;
+  logic                   queue_push;
+  logic                   head_clk;
+
+  assign head_from_queue = pop && queue_count != '0;
+  assign head_from_port  = port_valid && (!head_full || (pop && queue_count == '0));
+  assign queue_push      = port_valid && !head_from_port;
+
+  always_comb begin
+    queue_head = '0;
+    for (int i = 0; i < QUEUE_DEPTH; i++)
+      queue_head = queue_head | ({256{queue_read[i]}} & queue_record[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_full   <= 1'b0;
+      queue_write <= QUEUE_DEPTH'(1);
+      queue_read  <= QUEUE_DEPTH'(1);
+      queue_count <= '0;
+    end else begin
+      head_full   <= (head_full && !pop) || head_from_port || head_from_queue;
+      queue_count <= queue_count + 3'(queue_push) - 3'(head_from_queue);
+      if (queue_push)
+        queue_write <= {queue_write[QUEUE_DEPTH-2:0], queue_write[QUEUE_DEPTH-1]};
+      if (head_from_queue)
+        queue_read <= {queue_read[QUEUE_DEPTH-2:0], queue_read[QUEUE_DEPTH-1]};
+    end
+  end
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue
+    logic         queue_clk;
+    logic [255:0] record_q;
+
+    cqm_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_push && queue_write[i]),
+      .test_enable (scan_en),
+      .gclk        (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk)
+      record_q <= port_record;
+
+    assign queue_record[i] = record_q;
+  end
 
   cqm_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (offer_valid),
+    .enable      (head_from_port || head_from_queue),
     .test_enable (scan_en),
     .gclk        (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head_target <= head_pop ? behind_target : current_target;
-    head_record <= head_pop ? behind_record : current_record;
-  end
-
-  assign head_ring   = head_target[35:28];
-  assign head_cookie = head_target[27:0];
+  always_ff @(posedge head_clk)
+    head_record <= head_from_queue ? queue_head : port_record;
 
   // CREDITS
   // used counts the port register and the FIFO slots; ready promises a slot to the next record.
@@ -278,5 +326,8 @@ module cqm_ingress (
     else $error("ingress pop without a head");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_go && port_valid))
     else $error("map access collides with a lookup");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   head_full == (slot_full != '0) && 4'(queue_count) + 4'(head_full) == 4'($countones(slot_full)))
+    else $error("record queue out of step with the slots");
 
 endmodule

@@ -15,18 +15,19 @@ module cqm_sram_map (
   input  logic        bist_en,
   input  logic        bist_we,
   input  logic [10:0] bist_addr,
-  input  logic [38:0] bist_wdata,
+  input  logic        bist_fill,             // written to every bit
   output logic [38:0] bist_rdata
 );
 
   // BIST REGISTERS
   // The BIST engine is placed far from the RAM, so its requests and the read data going
   // back are registered here, next to the macro. The engine counts the two extra cycles.
+  // March C- writes all zeros or all ones, so one bit carries the write data.
   logic        bist_sel_q;
   logic        bist_en_q;
   logic        bist_we_q;
   logic [10:0] bist_addr_q;
-  logic [38:0] bist_wdata_q;
+  logic        bist_fill_q;
   logic [38:0] ram_rdata;
 
   always_ff @(posedge clk) begin
@@ -42,7 +43,7 @@ module cqm_sram_map (
   always_ff @(posedge clk) begin
     bist_we_q    <= bist_we;
     bist_addr_q  <= bist_addr;
-    bist_wdata_q <= bist_wdata;
+    bist_fill_q  <= bist_fill;
     if (bist_sel_q)
       bist_rdata <= ram_rdata;
   end
@@ -50,10 +51,10 @@ module cqm_sram_map (
   // RAM
   fakeram7_2048x39 u_ram (
     .clk     (clk),
-    .ce_in   (bist_sel_q ? bist_en_q    : en),
-    .we_in   (bist_sel_q ? bist_we_q    : we),
-    .addr_in (bist_sel_q ? bist_addr_q  : addr),
-    .wd_in   (bist_sel_q ? bist_wdata_q : wdata),
+    .ce_in   (bist_sel_q ? bist_en_q         : en),
+    .we_in   (bist_sel_q ? bist_we_q         : we),
+    .addr_in (bist_sel_q ? bist_addr_q       : addr),
+    .wd_in   (bist_sel_q ? {39{bist_fill_q}} : wdata),
     .rd_out  (ram_rdata)
   );
 

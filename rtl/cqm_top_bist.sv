@@ -12,7 +12,7 @@ module cqm_top_bist (
   output logic        map_rx_bist_en,
   output logic        map_rx_bist_we,
   output logic [10:0] map_rx_bist_addr,
-  output logic [38:0] map_rx_bist_wdata,
+  output logic        map_rx_bist_fill,
   input  logic [38:0] map_rx_bist_rdata,
 
   // TRANSMIT MAP
@@ -20,7 +20,7 @@ module cqm_top_bist (
   output logic        map_tx_bist_en,
   output logic        map_tx_bist_we,
   output logic [10:0] map_tx_bist_addr,
-  output logic [38:0] map_tx_bist_wdata,
+  output logic        map_tx_bist_fill,
   input  logic [38:0] map_tx_bist_rdata,
 
   // VECTOR BASE
@@ -28,15 +28,18 @@ module cqm_top_bist (
   output logic        vec_bist_en,
   output logic        vec_bist_we,
   output logic [7:0]  vec_bist_addr,
-  output logic [31:0] vec_bist_wdata,
+  output logic        vec_bist_fill,
   input  logic [31:0] vec_bist_rdata
 );
 
   // Each RAM registers the request and the read data next to it, two cycles on top of its own.
   localparam int READ_LATENCY = 3;
 
-  logic [2:0] engine_busy;
-  logic [2:0] engine_done;
+  logic [2:0]  engine_busy;
+  logic [2:0]  engine_done;
+  logic [38:0] map_rx_wdata;
+  logic [38:0] map_tx_wdata;
+  logic [31:0] vec_wdata;
 
   cqm_bist_march #(
     .ADDR_W       (11),
@@ -52,7 +55,7 @@ module cqm_top_bist (
     .mem_en    (map_rx_bist_en),
     .mem_we    (map_rx_bist_we),
     .mem_addr  (map_rx_bist_addr),
-    .mem_wdata (map_rx_bist_wdata),
+    .mem_wdata (map_rx_wdata),
     .mem_rdata (map_rx_bist_rdata)
   );
 
@@ -70,7 +73,7 @@ module cqm_top_bist (
     .mem_en    (map_tx_bist_en),
     .mem_we    (map_tx_bist_we),
     .mem_addr  (map_tx_bist_addr),
-    .mem_wdata (map_tx_bist_wdata),
+    .mem_wdata (map_tx_wdata),
     .mem_rdata (map_tx_bist_rdata)
   );
 
@@ -88,7 +91,7 @@ module cqm_top_bist (
     .mem_en    (vec_bist_en),
     .mem_we    (vec_bist_we),
     .mem_addr  (vec_bist_addr),
-    .mem_wdata (vec_bist_wdata),
+    .mem_wdata (vec_wdata),
     .mem_rdata (vec_bist_rdata)
   );
 
@@ -100,5 +103,13 @@ module cqm_top_bist (
   assign map_rx_bist_sel = busy;
   assign map_tx_bist_sel = busy;
   assign vec_bist_sel    = busy;
+
+  // Every bit of a march write carries the same value.
+  assign map_rx_bist_fill = map_rx_wdata[0];
+  assign map_tx_bist_fill = map_tx_wdata[0];
+  assign vec_bist_fill    = vec_wdata[0];
+
+  logic unused_wdata;
+  assign unused_wdata = ^{map_rx_wdata[38:1], map_tx_wdata[38:1], vec_wdata[31:1]};
 
 endmodule

@@ -124,8 +124,8 @@ module cqm_xbar (
 
   // OUTPUT STAGES
   // Each port holds two slots. A captured entry is written into the slot at write_slot and
-  // never moves, so wr_ready only steps read_slot and the valid bits, and the port is a 2:1
-  // selection of the slot registers.
+  // never moves, so wr_ready only steps read_slot, its copies and the valid bits, and the
+  // port is a 2:1 selection of the slot registers.
   assign port_ready[0] = wr0_ready;
   assign port_ready[1] = wr1_ready;
 
@@ -171,7 +171,7 @@ module cqm_xbar (
       end
     end
 
-    // The head slot is the only one full or one of two, so valid needs no select.
+    // A lone entry always sits in the head slot, so valid needs no select.
     assign head_valid[p] = slot_valid != '0;
     assign tail_valid[p] = slot_valid == '1;
 

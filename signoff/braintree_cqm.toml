@@ -51,6 +51,7 @@ reason = "outside reset pins, released through the reset synchronizers"
 [power]
 workload = "test=workload"
 from_ns = "load_done_ns"
+to_ns = "stream_end_ns"
 
 [[timing.port]]
 name = "*"

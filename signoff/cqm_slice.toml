@@ -32,6 +32,7 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 [power]
 workload = "test=workload"
 from_ns = "load_done_ns"
+to_ns = "stream_end_ns"
 
 [[timing.port]]
 name = "*"

@@ -85,10 +85,10 @@ set clock_layers M4-M7
 
 # SCAN
 
-set scan_chains 30
+set scan_chains 31
 set scan_chain_min 291
 set scan_chain_max 320
-set scan_port_offset 0                   ;# own chains on scan_in[29:0], slices above
+set scan_port_offset 0                   ;# own chains on scan_in[30:0], slices above
 set scan_pin_edge left
 set scan_clock_ports {scan_clk_a scan_clk_b}
 set scan_clock_port scan_clk_a
