@@ -65,9 +65,9 @@ module cqm_ev_buffer #(
   assign credit     = credit_q && rst_n;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 4'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 4'(DEPTH)))
     else $error("event buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0))
     else $error("event buffer pop while empty");
 
 endmodule

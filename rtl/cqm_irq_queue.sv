@@ -15,19 +15,21 @@ module cqm_irq_queue (
   output logic        empty
 );
 
-  localparam int DEPTH = 4;
+  // Eight entries absorb a burst of about 16 threshold interrupts at one a cycle, because the
+  // merge pops a slice at most every other cycle.
+  localparam int DEPTH = 8;
 
-  logic [2:0]  count;
-  logic [2:0]  count_next;
-  logic [2:0]  land;                         // entry a push lands in
+  logic [3:0]  count;
+  logic [3:0]  count_next;
+  logic [3:0]  land;                         // entry a push lands in
   logic        head_valid_q;
   logic        full_q;
   logic [28:0] push_entry;
   logic [28:0] entry_q [DEPTH];
 
   assign push_entry = {push_func, push_vec_off, push_tag};
-  assign count_next = count + 3'(push) - 3'(pop);
-  assign land       = count - 3'(pop);
+  assign count_next = count + 4'(push) - 4'(pop);
+  assign land       = count - 4'(pop);
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -38,16 +40,16 @@ module cqm_irq_queue (
     end else begin
       count        <= count_next;
       head_valid_q <= count_next != '0;
-      full_q       <= count_next == 3'(DEPTH);
+      full_q       <= count_next == 4'(DEPTH);
     end
   end
 
   // ENTRIES
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push && land == 3'(i))
+      if (push && land == 4'(i))
         entry_q[i] <= push_entry;
-      else if (i < DEPTH - 1 && pop && 3'(i + 1) < count)
+      else if (i < DEPTH - 1 && pop && 4'(i + 1) < count)
         entry_q[i] <= entry_q[(i + 1) % DEPTH];
     end
   end
@@ -58,9 +60,9 @@ module cqm_irq_queue (
   assign empty = !head_valid_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 4'(DEPTH)))
     else $error("interrupt queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid_q))
     else $error("interrupt queue pop while empty");
 
 endmodule

@@ -16,9 +16,8 @@ module cqm_mod_sweep (
   input  logic        running_update_value,
 
   // PROBE
-  output logic [7:0]  walk_ring,
-  input  logic        walk_in_flight,
   output logic        probe_valid,
+  output logic        probe_slot,         // the probe takes this cycle's event slot
   output logic [7:0]  probe_ring,
   input  logic        probe_grant,
   input  logic [15:0] bank_deadline0,     // deadline field of each bank's read data
@@ -37,6 +36,7 @@ module cqm_mod_sweep (
   logic [7:0]   walk_ptr;
   logic         held;                      // a timer op for walk_ptr waits for its slot
   logic         checking;                  // probe data for walk_ptr arrives this cycle
+  logic         forced;                    // no free bank port for 16 cycles
   logic [3:0]   wait_count;
   logic         stopped;
   logic         walk_running;
@@ -61,20 +61,23 @@ module cqm_mod_sweep (
   end
 
   // WALKER
-  // A ring in flight is not probed, because its newest state is not yet in the bank. It gets a
-  // timer op without a probe, and the op's own checks in the pipeline decide. The same happens
-  // after 16 cycles without a free bank read port, so ops that read one bank every cycle cannot
-  // hide an expired timer there. The walker stands still during a stall, so it never comes back
-  // to a ring whose timer op is still in the pipeline.
+  // Every running ring is probed, even one with an op in flight, whose stored word can miss up to
+  // three newer results. A timer start only moves the deadline later, so a stale word can ask for
+  // a timer op too early but never hides an expiry, and the op's own checks in S2 decide. After a
+  // ring init with a shorter period a stale word can put an expiry off by one round.
+  // The walker stands still during a stall and takes at least 256 cycles to come back to a ring,
+  // so a timer op has always left the pipeline before its ring is probed again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walk_ptr   <= '0;
       held       <= 1'b0;
       checking   <= 1'b0;
+      forced     <= 1'b0;
       wait_count <= '0;
     end else if (stopped) begin
       held       <= 1'b0;
       checking   <= 1'b0;
+      forced     <= 1'b0;
       wait_count <= '0;
     end else if (held) begin
       if (timer_taken) begin
@@ -91,15 +94,13 @@ module cqm_mod_sweep (
       if (!walk_running) begin
         walk_ptr   <= walk_ptr + 8'd1;
         wait_count <= '0;
-      end else if (walk_in_flight) begin
-        held       <= 1'b1;
-        wait_count <= '0;
+        forced     <= 1'b0;
       end else if (probe_grant) begin
         checking   <= 1'b1;
         wait_count <= '0;
+        forced     <= 1'b0;
       end else if (wait_count == 4'd15) begin
-        held       <= 1'b1;
-        wait_count <= '0;
+        forced     <= 1'b1;
       end else begin
         wait_count <= wait_count + 4'd1;
       end
@@ -108,15 +109,17 @@ module cqm_mod_sweep (
 
   assign now         = now_q;
   assign running_bit = running_map[running_ring];
-  assign walk_ring   = walk_ptr;
   assign probe_ring  = walk_ptr;
-  assign probe_valid = !stopped && !stall && !held && !checking && walk_running && !walk_in_flight;
+  assign probe_valid = !stopped && !stall && !held && !checking && walk_running;
+  assign probe_slot  = forced && !stopped;
   assign timer_valid = held && !stopped;
   assign timer_ring  = walk_ptr;
   assign busy        = held || checking;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(timer_taken && !timer_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(timer_taken && !timer_valid))
     else $error("timer op taken while none is held");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(forced && (held || checking)))
+    else $error("sweep forces a probe while it holds a timer op");
 
 endmodule

@@ -94,9 +94,9 @@ module cqm_out_queue #(
   assign empty    = !head_valid_q;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 3'(DEPTH)))
     else $error("output queue overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && !head_valid_q))
     else $error("output queue pop while empty");
 
 endmodule

@@ -34,10 +34,9 @@ module cqm_ring_pipe (
 
   // SWEEP
   input  logic         probe_valid,
+  input  logic         probe_slot,         // no event is taken, to free a bank port for the probe
   input  logic [7:0]   probe_ring,
   output logic         probe_grant,
-  input  logic [7:0]   walk_ring,
-  output logic         walk_in_flight,
   output logic [7:0]   running_ring,
   input  logic         running_bit,
   output logic         running_update,
@@ -153,7 +152,7 @@ module cqm_ring_pipe (
   assign take_cfg   = advance && !hold && cfg_valid;
   assign take_db    = advance && !hold && !cfg_valid && db_valid;
   assign take_timer = advance && !hold && !cfg_valid && !db_valid && timer_valid;
-  assign take_ev    = advance && !hold && !cfg_valid && !db_valid && !timer_valid && ev_valid;
+  assign take_ev    = advance && !hold && !cfg_valid && !db_valid && !timer_valid && !probe_slot && ev_valid;
 
   always_comb begin
     s0_valid = 1'b1;
@@ -485,9 +484,6 @@ module cqm_ring_pipe (
   assign running_update_ring  = wb_ring;
   assign running_update_value = wb_running;
 
-  assign walk_in_flight = (s1_valid && s1_ring == walk_ring) || (s2_valid && s2_ring == walk_ring)
-                          || (wb_write && wb_ring == walk_ring);
-
   // CONFIGURATION
   assign cfg_read_load = advance && s2_valid && s2_cfg && s2_type == OP_READ;
   assign cfg_read_data = s2_cfg_state ? {6'd0, state} : s2_ctx;
@@ -538,9 +534,9 @@ module cqm_ring_pipe (
   assign unused_mask_bit   = size_mask[15];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(init_valid && !hold))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(init_valid && !hold))
     else $error("init sweep op outside the init sweep");
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_valid && cfg_write && cfg_state))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_valid && cfg_write && cfg_state))
     else $error("state write issued as an op");
 
 endmodule

@@ -118,10 +118,9 @@ module cqm_slice #(
   logic [7:0]   timer_ring;
   logic         timer_taken;
   logic         probe_valid;
+  logic         probe_slot;
   logic [7:0]   probe_ring;
   logic         probe_grant;
-  logic [7:0]   walk_ring;
-  logic         walk_in_flight;
   logic [7:0]   running_ring;
   logic         running_bit;
   logic         running_update;
@@ -266,10 +265,9 @@ module cqm_slice #(
     .ev_payload           (ev_head[295:0]),
     .ev_taken             (ev_taken),
     .probe_valid          (probe_valid),
+    .probe_slot           (probe_slot),
     .probe_ring           (probe_ring),
     .probe_grant          (probe_grant),
-    .walk_ring            (walk_ring),
-    .walk_in_flight       (walk_in_flight),
     .running_ring         (running_ring),
     .running_bit          (running_bit),
     .running_update       (running_update),
@@ -322,9 +320,8 @@ module cqm_slice #(
     .running_update       (running_update),
     .running_update_ring  (running_update_ring),
     .running_update_value (running_update_value),
-    .walk_ring            (walk_ring),
-    .walk_in_flight       (walk_in_flight),
     .probe_valid          (probe_valid),
+    .probe_slot           (probe_slot),
     .probe_ring           (probe_ring),
     .probe_grant          (probe_grant),
     .bank_deadline0       (state_rdata0[55:40]),

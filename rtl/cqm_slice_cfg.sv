@@ -95,11 +95,11 @@ module cqm_slice_cfg (
   assign unused_addr = addr_q[9];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(cfg_req && busy))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(cfg_req && busy))
     else $error("configuration request while one is outstanding");
-  assert property (@(posedge clk) disable iff (!rst_n) !(op_done && !waiting))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(op_done && !waiting))
     else $error("configuration op done without an op in the pipeline");
-  assert property (@(posedge clk) disable iff (!rst_n) !(op_taken && !op_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(op_taken && !op_valid))
     else $error("configuration op taken while none is offered");
 
 endmodule

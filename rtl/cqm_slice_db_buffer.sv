@@ -55,9 +55,9 @@ module cqm_slice_db_buffer (
   assign {head_arm, head_cons, head_ring} = entry_q[0];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 2'd2))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && count == 2'd2))
     else $error("doorbell buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count == '0))
     else $error("doorbell buffer pop while empty");
 
 endmodule

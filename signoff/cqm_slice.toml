@@ -23,6 +23,15 @@ model = ["model/macros/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.sv"]
 
+# The top's RAMs, for the testbench that holds the slice
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["model/macros/fakeram7_2048x39.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["model/macros/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
