@@ -22,7 +22,7 @@ source /opt/signoff/sdc.tcl
 # The top's own chains come first, then those of each slice in slice order.
 # Each chain is timed against the clock it shifts on.
 set top_chains 31
-set slice_chains 18
+set slice_chains 19
 set chains_a {}
 set chains_b {}
 for {set chain 0} {$chain < $top_chains + 4 * $slice_chains} {incr chain} {

@@ -57,9 +57,9 @@ set_output_delay {*}$outside -min 0 $outputs
 # CROSSBAR HANDSHAKE
 # The crossbar decides each pop from the slices' wr_valid flops in the same
 # cycle, to move one entry a cycle per slice through a 2-entry output stage.
-# wr_valid must therefore leave the slice straight from its flop, and wr_pop
-# arrives late: 150 ps out and 550 ps in leave the top 400 ps for two strip
-# wires and the match.
+# wr_valid must therefore leave the slice straight from its flop, within
+# 150 ps of the clock, and wr_pop may arrive 450 ps after it. That leaves the
+# top 300 ps for two strip wires and the match, and the slice 520 ps to pop.
 if {$port_clock eq "core_clk"} {
   set_output_delay {*}$outside -max 850 [get_ports wr_valid]
   set_input_delay {*}$outside -max 450 [get_ports wr_pop]

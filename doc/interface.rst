@@ -128,7 +128,7 @@ Top level (``braintree_cqm``)
      - shift clocks, 200 MHz, B trailing A by 2.5 ns
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 103, 103
+     - 107, 107
      - scan chains (see Test)
 
 Slice (``cqm_slice``)
@@ -254,7 +254,7 @@ numbers (8 bits). Its ports are driven and sampled by the top alone.
      - test control and the slice's shift clock
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 18, 18
+     - 19, 19
      - scan chains
 
 Event path
@@ -327,7 +327,7 @@ Ring state (one 64-bit word a ring, read only)
    * - 56
      - armed
    * - 57
-     - overflow (an event was dropped on a full ring)
+     - overflow (an event was dropped on a full ring), cleared only by ring init
    * - 63:58
      - zero
 
@@ -339,11 +339,12 @@ events. An op sees the effect of every earlier op on its ring.
 
 - Event. A ring that is not enabled drops the event and counts it in
   ``DROP_DISABLED``. A ring with ``producer - consumer == size`` (modulo 2^16)
-  is full: it drops the event, sets overflow and counts it in ``DROP_FULL``.
-  Otherwise the entry is written to slot ``producer mod size``, the producer
-  index and the event count go up by one, and then, if the ring is armed:
-  when the count reaches the threshold the interrupt fires; otherwise, when no
-  timer runs, the timer starts with ``deadline = now + period``.
+  is full. It drops the event, sets overflow and counts it in ``DROP_FULL``.
+  Otherwise the entry is written to slot ``producer mod size`` and the producer
+  index and the event count go up by one. If the ring is armed, the interrupt
+  fires when the count after the event is at or above the threshold. An armed
+  ring that does not fire starts its timer, with ``deadline = now + period``,
+  if no timer runs.
 - Arm (doorbell with ``db_arm`` = 1). Stores the consumer index. When
   ``producer != consumer`` the interrupt fires at once. Otherwise the ring is
   armed. A doorbell with ``db_arm`` = 0 only stores the consumer index. A
@@ -357,6 +358,30 @@ events. An op sees the effect of every earlier op on its ring.
 Firing an interrupt disarms the ring, clears its event count and stops its
 timer. ``now`` counts ticks. The top sends a tick every ``TIMER_TICK`` core
 cycles.
+
+An arm that finds no entry outstanding (consumer equal to producer) and meets
+a timer expiry of the same ring gives exactly one interrupt. The two ops may be
+served in either order, so the ring is left armed or not, and a checker must
+accept both.
+
+Timer bound
+-----------
+
+Let R be the number of running timers in a slice. A timer interrupt enters the
+slice's interrupt queue within the following number of core cycles after the
+tick at which its deadline passed:
+
+- 261 + 2R when no event reads the state bank of the ring being probed
+- 261 + 18R when an event reads that bank every cycle
+
+Each configuration or doorbell op served in that time adds a cycle, and cycles
+in which the slice is stalled by a full output or interrupt queue are not
+counted. The top's release and merge add their own cycles before the interrupt
+leaves the ``irq`` port.
+
+After a ring is re-created with a shorter timer period, its first expiry can
+be one round of the sweep later than the bound. A probe within three cycles of
+the ring init can still read the old, later deadline and pass over the ring.
 
 Entry format
 ------------
@@ -389,18 +414,19 @@ entry as new when its phase is the one it expects for the lap.
 
 Entries of one ring leave in producer order from their slice, but may leave on
 either write port, so they can reach the host out of order. The host must
-rely on the phase bit, never on arrival order.
+rely on the phase bit and not on arrival order.
 
 Interrupts
 ----------
 
 An interrupt carries the function and ``vector = VEC_BASE[function] +
-vector offset`` (11 bits, modulo 2^11). It leaves the ``irq`` port only after
-every entry that its slice produced up to and including the op that fired it
-has been accepted at ``wr0`` or ``wr1``. An entry held at one port therefore
-holds every later interrupt of its slice, even one for another ring.
-Interrupts of one slice leave in the order in which they fired. Interrupts of
-different slices are merged round-robin, in a free order.
+vector offset`` (11 bits, modulo 2^11). It covers every entry that its slice
+produced up to and including the op that fired it, and it is accepted at the
+``irq`` port no earlier than the cycle after the last of those entries is
+accepted at ``wr0`` or ``wr1``. An entry held at one port therefore holds every
+later interrupt of its slice, even one for another ring. Interrupts of one
+slice leave in the order in which they fired. Interrupts of different slices
+are merged round-robin, in a free order.
 
 Doorbells
 ---------
@@ -413,11 +439,22 @@ ahead of events, one a cycle.
 Registers
 =========
 
-Registers are 32 bits wide on APB. Accesses while the core is in reset or in
-its init sweep, and to the tables while BIST runs or the block is quiesced for
-BIST, complete with ``apb_pslverr``. A read that completes with an error
-returns zero. A write to a read-only register, or to an unlisted address,
-completes with an error.
+Registers are 32 bits wide on APB. Every access made while the core is in reset
+or in its init sweep completes with ``apb_pslverr``. Software therefore polls
+``STATUS`` until a read completes without an error, and ``STATUS.init_busy`` is
+never seen as 1 through APB.
+
+An access also completes with an error, and has no effect, in these cases:
+
+- any access to an address not listed below
+- a write to a read-only register
+- any access to a table (``VEC_BASE``, ``RING_CTX``, ``RING_STATE``,
+  ``MAP_RX``, ``MAP_TX``, low-word staging writes included) while
+  ``CONTROL.quiesce`` is 1 or BIST runs
+- a read of ``DROP_DISABLED`` or ``DROP_FULL`` while BIST runs
+- a write of 1 to ``BIST_START`` bit 0 unless the block is quiesced and idle
+
+A read that completes with an error returns zero.
 
 .. list-table::
    :header-rows: 1
@@ -433,15 +470,17 @@ completes with an error.
    * - 0x0004
      - ``STATUS``
      - RO
-     - 0 init busy, 1 idle, 2 BIST running, 3 BIST done, 4 BIST pass, 5 fence done
+     - 0 init busy, 1 idle (reads 0 while ``CONTROL.quiesce`` is 0), 2 BIST
+       running, 3 BIST done, 4 BIST pass, 5 fence done
    * - 0x0008
      - ``CONTROL``
      - RW
-     - 0 quiesce: engine and doorbell ports not ready, sweeps stopped
+     - 0 quiesce: engine and doorbell ports not ready, sweeps stopped, tables
+       closed to APB
    * - 0x000C
      - ``BIST_START``
      - WO
-     - write 1 to bit 0: start BIST; refused with an error unless quiesced and idle
+     - write 1 to bit 0: start BIST; reads return 0 without an error
    * - 0x0010
      - ``BIST_FAIL``
      - RO
@@ -457,15 +496,15 @@ completes with an error.
    * - 0x0020, 0x0024
      - ``DROP_UNMAPPED_RX``, ``_TX``
      - RO
-     - unmapped events of each engine (32 bits, saturating)
+     - unmapped events of each engine (32 bits, saturating, 0 after core reset)
    * - 0x0100 + 0x10 s
      - ``DROP_DISABLED`` of slice s
      - RO
-     - events to disabled rings (32 bits, saturating)
+     - events to disabled rings (32 bits, saturating, 0 after core reset)
    * - 0x0104 + 0x10 s
      - ``DROP_FULL`` of slice s
      - RO
-     - events to full rings (32 bits, saturating)
+     - events to full rings (32 bits, saturating, 0 after core reset)
    * - 0x1000 + 4 f
      - ``VEC_BASE[f]``
      - RW
@@ -493,7 +532,7 @@ completes with an error.
    * - 0x8004 + 8 q
      - ``MAP_RX[q]`` high
      - RW
-     - map bits 38:32; a write commits the word
+     - map bits 38:32 in bits 6:0, bits 31:7 read 0; a write commits the word
    * - 0xC000 + 8 q
      - ``MAP_TX[q]``
      - RW
@@ -504,9 +543,13 @@ Two-word tables
 
 A 64-bit or 39-bit word is written low word first, then high word. The low
 word goes to a staging register shared by all tables, and the high-word write
-commits both halves. A read of the low word reads the whole word from the
-table and holds its high half, which the next read of the high word of the
-same entry returns. A high-word read of any other entry reads the table again.
+commits both halves.
+
+A read of the low word reads the whole word from the table and holds its high
+half. The next read of the high word of the same entry returns the held half
+and uses it up. A high-word read of any other entry, or a second high-word
+read, reads the table again. Every committing high-word write drops the held
+half.
 
 Ordering of configuration and traffic
 --------------------------------------
@@ -514,13 +557,14 @@ Ordering of configuration and traffic
 - A context write (ring init) completes on APB only after its op has written
   the state back. Every event that reaches the ring's slice after the write
   has completed sees the new context. Events already in the slice's event
-  buffer when the write arrives may be served before or after it: the order
-  is free.
+  buffer when the write arrives may be served before or after it, in a free
+  order.
 - A map write takes one lookup slot of its engine. A record that arrives after
   the write has completed sees the new entry. For a record already inside the
   ingress pipeline the order is free.
-- A ``VEC_BASE`` write is seen by every interrupt that leaves after the write
-  has completed.
+- A ``VEC_BASE`` write waits until no interrupt is in flight in the top's
+  merge, so a stalled ``irq_ready`` holds the write and its APB transfer. Every
+  interrupt that leaves after the write has completed uses the new base.
 
 Fence
 -----
@@ -539,10 +583,10 @@ Resets
 the cycle in which the reset asserts, and every transfer in flight is lost,
 including entries and interrupts not yet accepted. After release the top and
 slices run an init sweep that clears both maps, the vector bases, every ring
-context and ring state and the timer bitmaps (about 2,100 cycles). ``rx_cmpl_ready``,
-``tx_cmpl_ready`` and ``db_ready`` stay low until it ends, and
-``STATUS.init_busy`` reads 1 meanwhile. An APB access during the reset or the
-sweep completes with an error. ``TIMER_TICK`` returns to its reset value.
+context and ring state and the timer bitmaps (about 2,100 cycles).
+``rx_cmpl_ready``, ``tx_cmpl_ready`` and ``db_ready`` stay low until it ends,
+and APB accesses complete with an error meanwhile. ``CONTROL``,
+``TIMER_TICK`` and the drop counters return to their reset values.
 
 ``apb_rst_n`` alone. A transfer in flight is dropped, and the core keeps
 running with its tables. A core-side access that the dropped transfer started
@@ -559,14 +603,19 @@ BIST
 Memory BIST runs March C- on all 15 SRAMs at the core clock. Software sets
 ``CONTROL.quiesce``, waits for ``STATUS.idle``, and writes ``BIST_START``. A
 start without both completes with an error and does nothing. While BIST runs
-the engine and doorbell ports stay not ready, table accesses complete with an
-error, and ``STATUS`` and ``BIST_FAIL`` can be read. When it ends, an init
-sweep clears every table, and ``STATUS`` shows BIST done and pass. The tables
-and vector bases must then be loaded again.
+the engine and doorbell ports stay not ready, and ``STATUS`` and ``BIST_FAIL``
+can be read. When it ends, an init sweep clears every table, and ``STATUS``
+then shows BIST done and pass. Each slice starts its own init sweep as soon as
+its BIST ends, before the top's BIST has ended, and accesses complete with an
+error during those sweeps as during any other.
+
+``CONTROL.quiesce`` stays set after BIST. Software clears it before it loads
+the tables and vector bases again, because the tables are closed while it is
+set. Records that arrive before their maps are loaded are dropped as unmapped.
 
 Test
 ====
 
 ``scan_in`` and ``scan_out`` of the top hold, from bit 0 up, the top's own
-chains (31, on ``scan_clk_a``), then 18 chains for each slice in slice order.
+chains (31, on ``scan_clk_a``), then 19 chains for each slice in slice order.
 Slices 0 and 2 shift on ``scan_clk_a`` and slices 1 and 3 on ``scan_clk_b``.

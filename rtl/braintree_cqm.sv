@@ -55,8 +55,8 @@ module braintree_cqm (
   input  logic         scan_en,
   input  logic         scan_clk_a,
   input  logic         scan_clk_b,
-  input  logic [102:0] scan_in,
-  output logic [102:0] scan_out
+  input  logic [106:0] scan_in,
+  output logic [106:0] scan_out
 );
 
   // CLOCKS AND RESETS
@@ -320,8 +320,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_a),
-    .scan_in     (scan_in[48:31]),
-    .scan_out    (scan_out[48:31])
+    .scan_in     (scan_in[49:31]),
+    .scan_out    (scan_out[49:31])
   );
 
   cqm_slice u_slice1 (
@@ -366,8 +366,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_b),
-    .scan_in     (scan_in[66:49]),
-    .scan_out    (scan_out[66:49])
+    .scan_in     (scan_in[68:50]),
+    .scan_out    (scan_out[68:50])
   );
 
   cqm_slice u_slice2 (
@@ -412,8 +412,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_a),
-    .scan_in     (scan_in[84:67]),
-    .scan_out    (scan_out[84:67])
+    .scan_in     (scan_in[87:69]),
+    .scan_out    (scan_out[87:69])
   );
 
   cqm_slice u_slice3 (
@@ -458,8 +458,8 @@ module braintree_cqm (
     .test_mode   (test_mode),
     .scan_en     (scan_en),
     .scan_clk    (scan_clk_b),
-    .scan_in     (scan_in[102:85]),
-    .scan_out    (scan_out[102:85])
+    .scan_in     (scan_in[106:88]),
+    .scan_out    (scan_out[106:88])
   );
 
   // The top's own chains are stitched in layout.

@@ -57,8 +57,8 @@ module cqm_slice #(
   input  logic         test_mode,
   input  logic         scan_en,
   input  logic         scan_clk,
-  input  logic [17:0]  scan_in,
-  output logic [17:0]  scan_out
+  input  logic [18:0]  scan_in,
+  output logic [18:0]  scan_out
 );
 
   localparam int EV_BUFFER_DEPTH = 6;

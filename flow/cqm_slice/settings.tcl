@@ -64,7 +64,7 @@ set clock_layers M4-M6
 
 # SCAN
 
-set scan_chains 18
+set scan_chains 19
 set scan_chain_min 291
 set scan_chain_max 320
 set scan_port_offset 0                   ;# first chain on scan_in[0] and scan_out[0]
