@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and had only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only the faults they could show. The
 first review gave DR-01 to DR-20, and a second review of the revised plan gave
-DR-21 to DR-25. Every fix is now in the plan and the design.
+DR-21 to DR-25. DR-26 and DR-27 are changes made while the design was built,
+reviewed in the same way. Every fix is now in the plan and the design.
 
 .. list-table::
    :header-rows: 1
@@ -41,8 +42,8 @@ DR-21 to DR-25. Every fix is now in the plan and the design.
        and queues about 20 timer ops for one expiry. The queue floods and arms
        wait hundreds of cycles.
      - serious
-     - The sweep holds at most one timer op and probes no ring with an op in
-       flight.
+     - The sweep issues a timer op only when its probe shows the deadline
+       passed, and holds at most one.
      - ``ring_pipe.m`` invariant "one timer op per expiry", ``timers`` run
        (one interrupt per expiry)
    * - DR-04
@@ -125,8 +126,8 @@ DR-21 to DR-25. Every fix is now in the plan and the design.
      - Ingress strip, slices and egress strip need 30 + 128 + 34 = 192 um,
        more than a 190 um die.
      - minor
-     - Die about 390 x 194 um, fixed at RTL freeze.
-     - floorplan check
+     - Die about 390 x 194 um (386.21 x 193.05 um at first placement).
+     - outline printed by the floorplan step
    * - DR-14
      - Chains of 290 to 320 flops differ by 10.3%.
      - minor
@@ -149,7 +150,7 @@ DR-21 to DR-25. Every fix is now in the plan and the design.
      - An output queue of depth 1 cannot sustain one entry a cycle behind a
        registered full flag.
      - minor
-     - Depths in use are 2 to 4.
+     - Depths allowed are 2 to 4, and the slice is built at 4.
      - ``workload`` and ``single_ring`` throughput figures
    * - DR-18
      - A ready flop with a synchronous reset is still 1 at the edge at which
@@ -204,8 +205,11 @@ DR-21 to DR-25. Every fix is now in the plan and the design.
        Dropped events do not count, and the ring is always in flight, so the
        sweep never probes it.
      - serious
-     - For a running ring in flight the sweep issues a timer op without a
-       probe, and the op's own armed and deadline checks decide.
+     - The sweep probes every running ring, in flight or not. A stale word
+       can only hold an earlier deadline, so the probe may ask early but never
+       misses the expiry, and the op's own armed and deadline checks in S2
+       decide. The one exception, after a ring init that shortens the period,
+       is stated with the timer bound in the interface specification.
      - ``timers`` run (full armed ring under traffic), ``ring_pipe.m``
    * - DR-25
      - The power workload could meet its rate with slice 0 at half load or
@@ -215,3 +219,25 @@ DR-21 to DR-25. Every fix is now in the plan and the design.
        with changing rings and data. That activity is used for IR at both
        levels.
      - ``workload`` run, signoff power and ir
+   * - DR-26
+     - The crossbar's grant is registered before it reaches the slice. With a
+       2-entry output stage each slot is then held for three cycles, so a port
+       cannot move one entry a cycle.
+     - serious
+     - The match is computed from registered state only (each slice's
+       ``wr_valid`` flop and each port's free-slot flops) and pops the slice
+       with ``wr_pop`` in the same cycle. ``wr_valid`` leaves the slice
+       straight from its flop (850 ps outside) and ``wr_pop`` may arrive
+       450 ps after the clock. All other slice ports take 350 ps in func.
+     - placed timing of both levels (+49.7 ps slice, +71.6 ps top at first
+       placement), ``workload`` and ``single_ring`` throughput figures
+   * - DR-27
+     - The sweep sent timer ops without a probe to rings in flight. In a
+       3,000-cycle window of the workload run these ops, for timers that were
+       not due, took 38 event slots, and the dual-slice figure was 1,988
+       events per 1,000 cycles against 2,000.
+     - serious
+     - The fix of DR-03 and DR-24. Rings in flight are probed like the rest,
+       and a timer op is issued only when the probe shows the deadline
+       passed. The figure is 2,000.
+     - ``workload`` run (``dual_slice_events_per_kcycle``)

@@ -23,30 +23,56 @@ The design has two levels.
    * - level
      - module
      - instances
-     - own cells (estimate)
+     - own cells
      - SRAMs
    * - slice, hardened
      - ``cqm_slice``
      - ``u_slice0`` to ``u_slice3``
-     - 22,000
+     - about 15,500
      - 3 each
    * - top
      - ``braintree_cqm``
      - 1
-     - 17,000
+     - about 27,300
      - 3
 
 The slice is hardened once and placed four times with no parameter override.
 Slice s owns rings 256s to 256s+255 and sees only local ring numbers (8 bits).
 The top maps queues to rings, steers each event to the slice that owns its
 ring, merges the write requests of the slices onto two ports and their
-interrupts onto one, and holds the registers and test control. The whole block
-is about 105,000 placed cells and 15 SRAMs.
+interrupts onto one, and holds the registers and test control. The block
+holds 15 SRAMs.
 
 The core clock follows from the engines' rate. Minimum-size packets at 400 GbE
 give each engine 595 M completions a second, which is 60% of one per cycle at
 1.0 GHz. The block accepts two events a cycle when they go to different slices,
 and one a cycle back to back into a single ring.
+
+Sizes
+-----
+
+The cell counts in the table above come from synthesis and replace the first
+estimates of 22,000 cells for the slice and 17,000 for the top's own logic. We
+chose the slice's queue depth against the 22,000, with the slice synthesized at
+each allowed ``OUT_QUEUE_DEPTH`` in the first placement run:
+
+=====  ======  =====
+depth  cells   flops
+=====  ======  =====
+2      12,764  4,908
+3      13,928  5,284
+4      15,001  5,660
+=====  ======  =====
+
+All three sustain one entry a cycle (design review, DR-17), so we build the
+slice at depth 4, the size nearest the plan. After the later fixes the slice
+synthesizes to about 15,460 cells with 5,778 flops, and the top's own logic to
+about 27,300 cells with 9,545 flops, of which 9,539 are scan flops.
+
+Placement adds buffers, mostly on the top's long record and write buses. The
+first placement run placed about 16,100 standard cells in each slice and about
+44,300 at the top, taps not counted. That is about 108,700 placed cells for the
+block, against the requirement's estimate of about 105,000.
 
 Function and units
 ==================
@@ -58,37 +84,43 @@ In the order in which an event passes them:
 
 - ``cqm_ingress`` (``u_ingress_rx``, ``u_ingress_tx``). Port register, lookup
   of the queue in the engine's 2048x39 map, and steering decode (slice from
-  ring bits 9:8). An unmapped event is dropped and counted. The first three
-  stages never stall, because ``*_cmpl_ready`` comes from a register that
-  counts room for all records in flight. A map access from the registers
-  takes one lookup slot.
+  ring bits 9:8) into a 5-entry event FIFO. The oldest record sits in a head
+  register with a 4-slot queue behind it, so the head leaves from flops to the
+  four slices' transport registers. An unmapped event is dropped and counted.
+  Nothing ahead of the FIFO stalls, because ``*_cmpl_ready`` comes from a
+  register that counts the port register and the FIFO slots. A map access from
+  the registers takes one lookup slot.
 - ``cqm_steer``. For each slice, a round-robin between the two engines, an
   arbitration register and a transport register in the ingress strip that
   drives the slice's ``ev_`` port. The top holds one credit for each of the 6
   slots of a slice's event buffer, and ``ev_credit`` returns them.
 - ``cqm_db_dist``. The doorbell port with a registered ``db_ready``, and a
   4-entry FIFO per slice. A doorbell whose FIFO is full holds the port.
-- ``cqm_xbar``. The 4-to-2 crossbar onto ``wr0`` and ``wr1``. Each port has a
-  2-entry output stage that drives the port from flops. The match uses only
-  registered state (each slice's ``wr_valid`` and each port's free slots), so
-  ``wrN_ready`` steers only the flops of its port. Any two requesting slices
-  are matched to the two ports in the same cycle, with rotating priority. A
-  granted slice pops its head with ``wr_pop`` in that cycle. Each output-stage
-  entry keeps its slice and its sequence number (the slice's grant count
-  including itself).
+- ``cqm_xbar``. The 4-to-2 crossbar onto ``wr0`` and ``wr1``. The match uses
+  only registered state (each slice's ``wr_valid`` flop and each port's
+  free-slot flops). Any two requesting slices are matched to the two ports in
+  the same cycle, with rotating priority, and each granted slice is popped with
+  ``wr_pop`` in that cycle while the port's output stage captures its head.
+  Each port has two fixed slots, written only on capture. ``wrN_ready`` moves
+  only the slot valid bits and pointers, and the port is a 2:1 select right
+  after the slot flops. Each slot keeps its entry's slice and sequence number
+  (the slice's grant count including itself).
 - ``cqm_irq_merge``. Takes the head interrupt of each slice. An interrupt with
   tag T is released only when every entry of its slice numbered up to T has
   been accepted. That holds when the slice's grant count has reached T and no
   output-stage slot of either port holds an entry of that slice numbered T or
   lower. Released interrupts are merged round-robin, the function's base from
   ``u_vec_base`` is added, and the result waits in the output register. The
-  fence snapshot and its comparison sit here too.
+  release flags are registered, so a given slice is popped at most every other
+  cycle. A ``VEC_BASE`` write waits until no interrupt is in flight between
+  the pick and the port. The fence snapshot and its comparison sit here too.
 - ``cqm_apb_bridge`` and ``cqm_regs``. The APB slave on ``apb_clk``, a request
   and acknowledge handshake into the core domain with a sequence bit that the
   acknowledge echoes, the register file, the tick generator and the
   configuration bus to the maps, ``u_vec_base`` and the slices' ``cfg_`` ports.
-- ``cqm_test_ctrl`` and ``cqm_top_bist``. Clock muxes, reset synchronizers, the
-  slices' resets, and BIST of the top's three SRAMs.
+- ``cqm_test_ctrl`` and ``cqm_top_bist``. Clock muxes, the three reset
+  synchronizers (see Resets), one reset flop per slice, and BIST of the top's
+  three SRAMs.
 
 Slice units
 -----------
@@ -100,20 +132,24 @@ Slice units
 - ``cqm_entry_fmt``. Entry address (ring base plus slot times 64) and the
   512-bit entry. The phase bit is the inverse of producer index bit
   ``log2 size``, so the first lap after ring init writes 1 into zeroed memory.
-- ``cqm_out_queue``. ``OUT_QUEUE_DEPTH`` write requests with a registered head.
-  The depth is the slice's sizing parameter (planned at 2, allowed 2 to 4) and
-  each entry is about 585 flops. A depth of 1 cannot sustain one entry a cycle
-  behind a registered full flag.
-- ``cqm_irq_queue``. Four interrupts (function, vector offset, tag) with a
-  registered head.
+- ``cqm_out_queue``. ``OUT_QUEUE_DEPTH`` write requests with a registered head,
+  which drives ``wr_valid`` straight from its flop. The depth is the slice's
+  sizing parameter (allowed 2 to 4, built at 4) and each entry is 376 flops. A
+  depth of 1 cannot sustain one entry a cycle behind a registered full flag.
+- ``cqm_irq_queue``. Eight interrupts (function, vector offset, tag) with a
+  registered head. Because the top pops a slice at most every other cycle, the
+  eight entries absorb a burst of about 16 threshold interrupts at one a cycle.
 - ``cqm_mod_sweep``. The moderation timer sweep and its 256-bit map of running
   timers.
 - ``cqm_slice_cfg`` and the slice BIST controller. Context and state access for
   the registers, the drop counters, the init sweep and BIST of the three SRAMs.
 
-Every SRAM sits in a wrapper with its BIST mux (``cqm_sram_*``). Clock gates,
-clock muxes, synchronizers and reset synchronizers are each behind a
-wrapper (``cqm_clock_gate``, ``cqm_clock_mux``, ``cqm_sync``,
+Every SRAM sits in a wrapper with its BIST mux (``cqm_sram_*``). The top's
+BIST engine is far from its RAMs, so the top's wrappers register the BIST
+request and the read data next to each RAM, one cycle each way. The March
+engine takes the read latency as a parameter (3 at the top, 1 in the slice).
+Clock gates, clock muxes, synchronizers and reset synchronizers are each behind
+a wrapper (``cqm_clock_gate``, ``cqm_clock_mux``, ``cqm_sync``,
 ``cqm_reset_sync``).
 
 Ring pipeline
@@ -175,23 +211,29 @@ Sweep
 -----
 
 ``cqm_mod_sweep`` keeps the map of running timers and a 16-bit count of ticks
-(``now``). It walks the running rings in turn:
+(``now``). It walks the 256 rings in turn and probes every running ring, in
+flight or not:
 
-- A ring with no op in flight is probed. The probe reads the state word through
-  the bank read port in a cycle in which no op reads that bank. A probe that
-  has found no free port for 16 cycles takes one op slot ahead of events. When
-  the deadline has passed, the sweep holds a timer op for the ring.
-- A ring with an op in flight is not probed, because its stored word may be
-  stale. The sweep issues a timer op for it directly, and the op's checks
-  in S2 (timer running, armed, deadline passed) decide. An early timer op
-  changes nothing.
-- The sweep holds at most one timer op, so an expiry is queued only once.
-- Quiesce stops the sweep.
+- The probe reads the ring's state word through the bank read port in a cycle
+  in which no op reads that bank. A probe that has found no free port for 16
+  cycles takes one op slot ahead of events.
+- A probe may read a word whose write-back is still in flight. A deadline only
+  moves later, so a stale word can ask for a timer op early but never misses an
+  expiry.
+- A timer op is issued only when the probe shows the deadline passed, and the
+  sweep holds at most one. The op's armed and deadline checks in S2 decide, so
+  an early op changes nothing.
+- The walker stands still while the pipeline is stalled, and quiesce stops it.
 
-With R timers running in a slice and no configuration or doorbell ops, the
-sweep must return to each running ring within 20R cycles. An armed ring's timer
-interrupt must leave the ``irq`` port at most 20R + 40 core cycles after the
-tick at which its deadline passed, with every ready high.
+The walker spends one cycle on a ring with no timer and at most three on a
+running one (probe, check and timer op), and a timer op reaches the interrupt
+queue about five cycles after it is taken. An event stream that reads the
+probed bank every cycle adds up to 16 cycles of waiting for each running ring.
+These give the timer bound of the interface specification (Timer bound),
+which also states the one case in which a stale word can hide an expiry.
+
+A timer op is taken only for a timer that is due, so timers that are not due
+cost an event stream no slots (design review, DR-27).
 
 Ordering
 --------
@@ -327,13 +369,20 @@ Resets
 ------
 
 ``core_rst_n`` and ``apb_rst_n`` assert asynchronously and release through
-``cqm_reset_sync``. The two synchronizers hold the only asynchronously reset
-flops of the design, because the kit's scan flops have no asynchronous reset.
-Other control flops have a synchronous reset and data flops have none. Every
-ready and output valid is ANDed with its domain's synchronizer output, so it
-falls in the cycle in which the reset asserts. A ready flop with only a
-synchronous reset is still high at that edge and would take a transfer in
-reset.
+``cqm_reset_sync``. The top has three synchronizers:
+
+- core, for every core register of the top and the slice reset flops
+- port, a second copy of the core one that drives only the ready and valid
+  gates at the top's ports, because the core copy fans out to every register
+  and reaches the ports late
+- APB, for the bridge's APB side
+
+Their six flops are the only asynchronously reset flops of the design, because
+the kit's scan flops have no asynchronous reset. Other control flops have a
+synchronous reset and data flops have none. Every ready and output valid is
+ANDed with its domain's synchronizer output, so it falls in the cycle in which
+the reset asserts. A ready flop with only a synchronous reset is still high at
+that edge and would take a transfer in reset.
 
 A reset of one domain alone does the following. The interface specification
 (Resets) gives what is seen at the ports.
@@ -351,8 +400,10 @@ A reset of one domain alone does the following. The interface specification
   sequence bit, so an old acknowledge cannot complete a new access.
 - Slice ``rst_n``. The top's test control drives one registered copy of the
   synchronized core reset to each slice, synchronous to ``core_clk``. The slice
-  uses it as a synchronous reset and gates its ready and valid outputs with it.
-  The slice has no other reset.
+  uses it as a synchronous reset and gates its ready and valid outputs with it,
+  apart from ``wr_valid``, which leaves straight from its flop. The slice's
+  reset follows the top's by one edge, so that flop is clear in every cycle in
+  which the crossbar reads it. The slice has no other reset.
 
 BIST and quiesce
 ----------------
@@ -360,10 +411,11 @@ BIST and quiesce
 BIST runs March C- on all 15 SRAMs at the core clock in the functional mode,
 so its timing is closed with func. It starts only with the block quiesced.
 Software sets ``CONTROL.quiesce``, which holds the engine and doorbell ports
-not ready and stops the sweeps, waits for ``STATUS.idle`` and writes
-``BIST_START``. A start without both is refused with PSLVERR. While BIST runs,
-table accesses complete with PSLVERR. An init sweep follows, and the tables
-must be loaded again.
+not ready, stops the sweeps and closes the tables to APB, waits for
+``STATUS.idle`` and writes ``BIST_START``. An init sweep follows BIST, and the
+tables must be loaded again after software has cleared ``CONTROL.quiesce``.
+The interface specification (Registers, BIST) gives which accesses are refused
+meanwhile.
 
 Shift mode
 ----------
@@ -394,65 +446,74 @@ Floorplan and clocking
 Slice outline
 -------------
 
-We take the 22,000-cell estimate at about 0.14 um2 a cell (one cell in five a
-scan flop of 0.36 um2, the rest near the 0.09 um2 of a NAND2x1), which gives
-3,080 um2. Utilization counts cells, taps and macros over the core, so at 53%
-the core is
+The slice is 474 rows tall (127.98 um of core), which the die below sets. Its
+width follows from the synthesized cells at 53% utilization, with every flop
+counted at the area of its scan twin, since the scan swap comes next. In the
+first placement run the slice held 2,912 um2 of cells and 1,264 um2 of SRAM,
+which gives a core width of
 
-  (3,080 + 1,264) / 0.53 = 8,200 um2,
+  (2,912 + 1,264) / 0.53 / 127.98 = 61.6 um.
 
-about 8,300 um2 with the tap cells. We make the slice 128 um tall (474 rows of
-0.27 um) and 65 um wide (8,320 um2). The height follows from the die below.
-Once synthesis gives the real cell area, the width is set from it at 53% and
-the outline is frozen with the RTL.
+Rounded up to the 0.432 um grid of sites and M3 to M5 tracks, the core is
+61.78 x 127.98 um and the die 62.64 x 128.52 um, at 52.8% utilization. The
+netlist after the later fixes holds 2,965 um2 of cells, and the same rule
+gives a 63.50 um wide slice.
 
 The three SRAMs stand in a column at the east edge of the slice in R0, so their
-pins face the logic, with a keep-out of 2 um. The rows beside them are 46 um
+pins face the logic, with ``u_ctx`` in the middle, the state banks above and
+below it and a keep-out of 2 um. The rows beside ``u_ctx`` are about 43 um
 long.
-
-Rows shorter than 14 um beside a macro get no tap cells in the flow. A gap
-beside a macro that is narrower than that gets a hard placement blockage.
 
 Die
 ---
 
-============================  ===
-height                        um
-============================  ===
-ingress strip                 30
-slice row                     128
-egress strip                  34
-core margin, north and south  2
-die                           194
-============================  ===
+The die height is the stack of strips and the slice row. The slice row sits on
+the 4.32 um grid that keeps the slices' rows in step with the top's, which
+moves the strip edges by a few hundredths of a micron.
 
-The map RAMs (166.6 um tall) fit in the 192 um stack with 25 um to spare. Each
-engine's port register sits in that space at the south end of its map, next to
-the engine's pins.
+============================  ======
+height, first placement       um
+============================  ======
+ingress strip                 29.97
+slice row                     128.52
+egress strip                  34.02
+core margin, north and south  0.54
+die                           193.05
+============================  ======
 
-For a near 2:1 rectangle the die is 2 x 194 = 388 um wide, which we round to
-390 um. The row must fit in that width:
+The map RAMs (166.6 um tall) fit in the 192.5 um stack with 26 um to spare.
+Each engine's port register sits in that space at the south end of its map,
+next to the engine's pins.
 
-  22 + 2 x 20.33 + 5 x 10 + 4 W <= 390, so W <= 69 um.
+The row is symmetric about the channel between slices 1 and 2, under the
+crossbar. With a slice width W, a 22 um west strip and 10 um channels, the die
+is
 
-At a fixed slice area of 8,320 um2, a row that exactly fills a 2:1 die needs a
-slice height of 124 um. At 128 um the row is 372.7 um long and leaves 17 um at
-the east end. That margin lets the slice widen to 69 um, about 12% more cell
-area at 53%, without a change of die before the outline is frozen.
+  2 x (0.43 + 22 + 20.33 + 10 + 2 W + 15) um wide,
 
-=============================  =====
-width, west to east            um
-=============================  =====
-west strip                     22.0
-``u_map_rx``                   20.3
-channel                        10.0
-four slices                    260.0
-three channels between slices  30.0
-channel                        10.0
-``u_map_tx``                   20.3
-east margin                    17.4
-die                            390.0
-=============================  =====
+rounded up to the 0.432 um grid. At W = 62.64 um that is 386.21 um, a 2.00:1
+die. The slices sit on a 1.728 um grid, so the channels between them and the
+strips at both ends come out a little off their settings:
+
+=============================  ======
+width, first placement         um
+=============================  ======
+west strip                     22.81
+``u_map_rx``                   20.33
+channel                        10.00
+four slices                    250.56
+three channels between slices  29.81
+channel                        10.00
+``u_map_tx``                   20.33
+east strip                     21.51
+core margins                   0.86
+die                            386.21
+=============================  ======
+
+The 63.50 um slice of the later netlist gives a 389.66 x 193.05 um die
+(2.02:1) with channels of 10.80 um between slices. The die reaches 390 um at a
+slice width of about 63.6 um, so the slice can grow by only about 0.1 um more
+inside the planned die.
 
 Placement of the macros:
 
@@ -463,28 +524,29 @@ Placement of the macros:
      - place
      - orientation
    * - ``u_slice0`` to ``u_slice3``
-     - slice row, west to east, 10 um apart
+     - slice row, west to east
      - R0
    * - ``u_map_rx``
-     - west end of the row
+     - west end of the row, on the core's south edge
      - MY, pins facing east
    * - ``u_map_tx``
-     - east end of the row
+     - east end of the row, on the core's south edge
      - R0, pins facing west
    * - ``u_vec_base``
-     - west strip
-     - pins facing the strip's logic
+     - west strip, right behind ``u_map_rx``, its top level with the top of
+       the slice row
+     - R0, pins facing west to the strip's logic
 
-Macros have a keep-out of 2 um. Channels are 10 um wide, at most 12 um.
-They carry wires only (486 vertical tracks on M3 and M5) and get a hard
-placement blockage under the 14 um rule.
+Macros have a keep-out of 2 um. Channels between macros are at most 12 um wide.
+They carry wires (about 480 vertical tracks on M3 and M5) and get a soft
+placement blockage, so global placement keeps out of them while the repair
+steps may still put buffers there.
 
 The west strip holds the APB bridge, the registers, the interrupt merge, test
 control and ``u_vec_base``. Its logic, about 3,000 cells (estimate), needs
-about 800 um2 at 53%, so the width is set by rows rather than area. At 22 um
-the rows beside the keep-out of ``u_map_rx`` are 20 um long and get taps.
-Beside ``u_vec_base`` (8.4 um plus its keep-out) the rows are shorter than
-14 um and are blocked.
+about 800 um2 at 53%, so the width is set by rows rather than area. The rows
+beside the keep-out of ``u_map_rx`` are about 20 um long, and those west of
+``u_vec_base`` and its keep-out about 8 um.
 
 .. list-table::
    :header-rows: 1
@@ -604,8 +666,9 @@ total                                                            about 1,372
 ===============================================================  ===========
 
 The whole M6 layer over the north third of each slice (42.7 um, 667 of its
-2,000 M6 tracks) belongs to the top. The slice keeps its M6 power straps in its
-lower two thirds, and its M5 straps carry the current of the band. With the
+2,000 M6 tracks) belongs to the top. The layer is blocked there for the slice
+and left open in its abstract. The slice keeps its M6 power straps in its lower
+two thirds, and its M5 straps carry the current of the band. With the
 band the strip needs (1,372 / 0.75 - 667) / 36.5 = 32 um, and at 34 um it has
 708 M4 and 531 M6 tracks plus the band's 667, of which the buses take 72%.
 Without the band the strip would need 50 um.
@@ -711,7 +774,8 @@ time is the period less the outside delay and 30 ps of uncertainty.
 All ports are registered at the top. A valid or ready input qualifies a whole
 port register, so its inside time holds a buffer tree of up to 586 loads. For
 ``wr0_ready`` and ``wr1_ready`` this is why the match uses registered free
-slots and reaches no further than that port's output stage.
+slots and the ready moves only the valid bits and pointers of its port's
+output stage.
 
 Slice ports
 -----------
@@ -727,107 +791,136 @@ from the top's timing:
   from the pin to that register at the farthest position, any top logic in
   between, and the register's setup.
 
-Both count from the mean clock arrival. One slice view
-serves all four positions, so the longest route sets the budget. The sum of a
-slice budget and the slice's path at that pin must stay within the period
-less uncertainty (970 ps in func). Sign-off does not check that the levels'
-budgets match, and the flat timing run does.
+Both count from the mean clock arrival, and hold takes the outside delay as 0.
+One slice view serves all four positions, so the longest route sets the
+budget. That route is about 200 um of top wiring, from the farthest slice to
+the crossbar at the die centre or to the west strip. Buffered wire at SS costs
+about 40 ps per 100 um, and a top flop takes 75 to 110 ps from clock to output.
+In func the outside time of a port is built up as follows:
 
-The budget columns of the table below are a placeholder, to be filled when
-synthesis of both levels gives the top-side delays. The routes are read off
-the floorplan above.
+==========================================  ===========  ============
+part                                        inputs (ps)  outputs (ps)
+==========================================  ===========  ============
+top register clock to output                90
+up to 200 um of buffered wire               80           80
+top logic at the far end (crossbar select)               100
+top register setup                                       20
+skew between the two levels' registers      30           30
+margin for detours and repeater fanout      150          120
+outside the slice                           350          350
+==========================================  ===========  ============
 
-.. list-table:: Slice port budgets
+This leaves the slice 620 ps from an input pin to its first register, and from
+its clock to a registered output pin, after 30 ps of uncertainty. In shift,
+``scan_clk_b`` rises 2.5 ns after ``scan_clk_a``, so a path between a top
+register on one clock and a slice on the other gets half a period. With the top
+wiring that comes to about 2,800 ps outside the slice, which we take as
+3,000 ps for every port in both directions.
+
+The crossbar handshake is the exception (design review, DR-26). The crossbar
+matches on the slices' ``wr_valid`` flops and pops the granted slices with
+``wr_pop`` in the same cycle. ``wr_valid`` therefore has 850 ps outside, so it
+must leave the slice straight from its flop and reach the pin within 150 ps of
+the clock. ``wr_pop`` may arrive 450 ps after the clock, which leaves the slice
+520 ps to its registers and the top 300 ps between the two pins for the wire
+out, the match and the wire back.
+
+.. list-table:: Slice port budgets (input or output delay)
    :header-rows: 1
 
    * - ports
      - dir
      - top end
-     - longest route (um)
-     - input delay (ps)
-     - output delay (ps)
+     - func (ps)
+     - shift (ps)
    * - ``ev_*``
      - in
      - transport register in the ingress strip
-     - 40
-     - pending
-     -
+     - 350
+     - 3,000
    * - ``ev_credit``
      - out
      - credit counter of ``cqm_steer``
-     - 40
-     -
-     - pending
+     - 350
+     - 3,000
    * - ``db_valid``, ``db_ring``, ``db_cons``, ``db_arm``
      - in
      - doorbell FIFO
-     - 40
-     - pending
-     -
+     - 350
+     - 3,000
    * - ``db_ready``
      - out
      - doorbell FIFO
-     - 40
-     -
-     - pending
+     - 350
+     - 3,000
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - in
      - ``cqm_regs`` in the west strip
-     - 330
-     - pending
-     -
+     - 350
+     - 3,000
    * - ``cfg_ack``, ``cfg_rdata``
      - out
      - ``cqm_regs``
-     - 330
-     -
-     - pending
-   * - ``wr_valid``, ``wr_addr``, ``wr_data``, ``wr_func``
+     - 350
+     - 3,000
+   * - ``wr_valid``
+     - out
+     - crossbar match
+     - 850
+     - 3,000
+   * - ``wr_addr``, ``wr_data``, ``wr_func``
      - out
      - crossbar output stages
-     - 170
-     -
-     - pending
+     - 350
+     - 3,000
    * - ``wr_pop``
      - in
-     - crossbar match (logic after the register)
-     - 170
-     - pending
-     -
+     - crossbar match (logic after the slice's ``wr_valid`` flop)
+     - 450
+     - 3,000
    * - ``irq_valid``, ``irq_func``, ``irq_vec_off``, ``irq_tag``, ``produced``,
        ``irq_count``
      - out
      - ``cqm_irq_merge``
-     - 330
-     -
-     - pending
+     - 350
+     - 3,000
    * - ``irq_pop``
      - in
      - ``cqm_irq_merge`` (logic after the register)
-     - 330
-     - pending
-     -
+     - 350
+     - 3,000
    * - ``tick``, ``quiesce``, ``bist_start``
      - in
      - ``cqm_regs``
-     - 330
-     - pending
-     -
+     - 350
+     - 3,000
    * - ``idle``, ``init_busy``, ``bist_busy``, ``bist_fail``
      - out
      - ``cqm_regs``
-     - 330
-     -
-     - pending
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - in, out
-     - top ports on the west edge (shift)
-     - 330
-     - pending
-     - pending
+     - 350
+     - 3,000
+   * - ``rst_n``
+     - in
+     - slice reset flop of the test control
+     - 350
+     - 3,000
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - in
+     - top ports on the west edge
+     - 350
+     - 3,000
+   * - ``scan_out``
+     - out
+     - top ports on the west edge
+     - 350
+     - 3,000
 
-``wr_pop`` and ``irq_pop`` carry top logic after the launching register and
-are the tightest slice inputs.
+The sum of a slice budget and the slice's path at that pin must stay within
+the period less uncertainty. Sign-off does not check that the levels' budgets
+match, and the flat timing run does. In the first placement run the setup
+slack at SS in func, with scan flops, OCV and uncertainty and before the clock
+tree, was +49.7 ps in the slice and +71.6 ps at the top, timed against the
+placed slice's timing view.
 
 Latency budget
 ==============
@@ -859,38 +952,40 @@ Scan is full. The rules:
 
 - Every chain holds 291 to 320 flops, so all chains of both levels are within
   10% of each other.
-- A level's chain count is the smallest that keeps its chains at 320 flops or
-  fewer, taken from its flop count once ``OUT_QUEUE_DEPTH`` is set.
+- A level's chain count is taken from its flop count once ``OUT_QUEUE_DEPTH``
+  is set, so that its chains stay within that range.
 - Chains stay inside one level and are stitched by location after global
   placement. The RTL declares the scan ports with the outputs tied low.
 - Each level has one shift clock, so no chain changes clock and no lockup
   latch is needed inside a level. A lockup latch goes wherever a chain would
   change shift clock, and the chain check shows that none does.
-- The flops of the two reset synchronizers are not on a chain.
+- The six flops of the three reset synchronizers are not on a chain.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - chains
-     - flops the chains hold
+     - flops on the chains
+     - flops a chain
      - shift clock
      - ``scan_in`` and ``scan_out`` bits
    * - top
-     - 12
-     - 3,492 to 3,840
+     - 31
+     - 9,539
+     - about 308
      - ``scan_clk_a``
-     - 0 to 11
+     - 0 to 30
    * - slice s
-     - 10
-     - 2,910 to 3,200
+     - 19
+     - 5,778
+     - about 304
      - ``scan_clk_a`` for s = 0, 2, ``scan_clk_b`` for s = 1, 3
-     - 12 + 10s to 21 + 10s
+     - 31 + 19s to 49 + 19s
 
-The chain counts in the interface specification (Test) are 10 and 12. A width
-count of the data path (event buffer, pipeline, output queue, output stages)
-puts more flops than that at both levels. Synthesis gives the flop count, and
-the chain counts and the scan port widths change together with it.
+The flop counts are those of the netlists after the later fixes. At 5,778
+flops the slice needs 19 chains, where its 5,660 flops at first placement
+fitted in 18.
 
 Power and IR targets
 ====================
@@ -1072,7 +1167,8 @@ Targets
      - at most 35% of cells
      - SLVT share
    * - synthesized size
-     - at most 1.5 times the planned 44,000 cells (slice) and 34,000 (top)
+     - at most 1.5 times the size settings of sign-off, 44,000 cells (slice)
+       and 34,000 (top)
      - sign-off size
    * - throughput, two slices
      - at least 2,000 events per 1,000 cycles
@@ -1102,8 +1198,8 @@ Targets
      - at most 12 um
      - floorplan check
    * - die and slice outline
-     - about 390 x 194 um and 65 x 128 um, fixed at RTL freeze
-     - floorplan check
+     - die within 390 x 194 um, slice 128.52 um tall
+     - outline printed by the floorplan step
    * - routing layers
      - slice M1 to M6, top to M7, M8 and M9 power only
      - sign-off routing, floorplan check
