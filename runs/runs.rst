@@ -1,0 +1,83 @@
+====
+Runs
+====
+
+Each row is one run of the flow on this machine. WNS and TNS are setup at SS
+in the functional mode, with scan flops, OCV and uncertainty, before the clock
+tree. Hold, routing overflow and DRC counts come only after the clock tree and
+routing, which no run has reached yet. Area is the placed standard-cell area
+with the SRAMs (and, at the top, the slices) from the detailed placement log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first synthesis
+     - both
+     - synthesis
+     - met in the tool's estimate
+     -
+     -
+     -
+     -
+     -
+     - `first_synthesis.rst`
+   * - first slice placement
+     - ``cqm_slice``
+     - detailed placement
+     - -338.3
+     - -338.3
+     - not run
+     - not run
+     - not run
+     - 4,282
+     - `first_placement.rst`
+   * - first top placement
+     - ``braintree_cqm``
+     - detailed placement
+     - -545 before repair, +57.7 after
+     - 0 after repair
+     - not run
+     - not run
+     - not run
+     - 46,648
+     - `first_placement.rst`
+   * - placement after the RTL timing fixes
+     - ``cqm_slice``
+     - detailed placement
+     - +54.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 4,348
+     - `first_placement.rst`
+   * - placement after the RTL timing fixes
+     - ``braintree_cqm``
+     - detailed placement
+     - +66.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 47,154
+     - `first_placement.rst`
+   * - workload throughput
+     - both
+     - RTL testbench
+     -
+     -
+     -
+     -
+     -
+     -
+     - `dual_slice_throughput.rst`
