@@ -1,0 +1,523 @@
+-- SIZES
+
+const
+  RING_COUNT: 3;            -- rings 0 and 2 in bank 0, ring 1 in bank 1
+  WORD_RING: 0;             -- the only ring with a modelled state word
+  POLLED_RING: 1;           -- never armed, so it runs no timer
+  SIZE: 1;                  -- ring size in entries
+  INDEX_MOD: 2;             -- free-running indices are kept modulo 2 * SIZE
+  THRESHOLD: 2;             -- count threshold
+  OUT_DEPTH: 2;             -- OUT_QUEUE_DEPTH
+  IRQ_DEPTH: 1;             -- interrupt queue
+  WAIT_LIMIT: 1;            -- sweep wait before it takes an op slot
+
+  -- S0 offers: none, the held timer op, events, arms and ring inits of WORD_RING
+  OFFER_NONE: 0;
+  OFFER_TIMER: 1;
+  OFFER_EVENT: 2;
+  OFFER_ARM: OFFER_EVENT + RING_COUNT;
+  OFFER_INIT: OFFER_ARM + INDEX_MOD;
+  OFFER_COUNT: OFFER_INIT + 2;
+
+type
+  ring_t: 0..RING_COUNT-1;
+  bank_t: 0..1;
+  index_t: 0..INDEX_MOD-1;
+  count_t: 0..THRESHOLD;
+  offer_t: 0..OFFER_COUNT-1;
+  kind_t: enum { EVENT, ARM, TIMER, INIT };
+
+  word_t: record            -- ring state word
+    prod: index_t;
+    cons: index_t;
+    count: count_t;
+    armed: boolean;
+  end;
+
+  op_t: record
+    valid: boolean;
+    kind: kind_t;
+    ring: ring_t;
+    cons: index_t;          -- consumer index of an arm
+    enable: boolean;        -- new enable of a ring init, context enable of other ops
+    data: word_t;           -- bank data, undefined when the read was skipped
+    running: boolean;       -- timer bit of WORD_RING, read as the op leaves S1
+  end;
+
+  result_t: record
+    valid: boolean;
+    ring: ring_t;
+    word: word_t;
+    running: boolean;
+    entry: boolean;
+    irq: boolean;
+  end;
+
+  history_t: record          -- results of WORD_RING only
+    valid: boolean;
+    word: word_t;
+    running: boolean;
+  end;
+
+var
+  -- TABLES
+  ctx_enable: boolean;                      -- context RAM, enable field of WORD_RING
+  bank: word_t;                             -- state bank word of WORD_RING
+  timer_bits: array [ring_t] of boolean;
+
+  -- PIPELINE
+  s0: op_t;
+  s1: op_t;
+  s2: op_t;
+  wb: result_t;                             -- S2 result, write-back and formatter
+  h1: history_t;                            -- written back one cycle ago
+  h2: history_t;                            -- written back two cycles ago
+  stall: boolean;                           -- registered queue flag
+  out_count: 0..OUT_DEPTH;
+  irq_count: 0..IRQ_DEPTH;
+
+  -- SWEEP
+  sweep_ring: ring_t;
+  held_valid: boolean;
+  held_ring: ring_t;
+  sweep_wait: 0..WAIT_LIMIT;
+
+  -- ENVIRONMENT AND REFERENCE
+  expired: array [ring_t] of boolean;       -- deadline has passed
+  ref_enable: boolean;
+  ref_word: word_t;
+  ref_running: boolean;
+
+-- HELPERS
+
+function bank_of(ring: ring_t): bank_t;
+begin
+  return ring % 2;
+end;
+
+function distance(newer: index_t; older: index_t): 0..INDEX_MOD-1;
+begin
+  return (newer + INDEX_MOD - older) % INDEX_MOD;
+end;
+
+function in_flight(ring: ring_t): boolean;
+begin
+  return (s0.valid & s0.ring = ring)
+       | (s1.valid & s1.ring = ring)
+       | (s2.valid & s2.ring = ring)
+       | (wb.valid & wb.ring = ring);
+end;
+
+function timer_op_count(ring: ring_t): 0..4;
+var
+  total: 0..4;
+begin
+  total := 0;
+  if held_valid & held_ring = ring then total := total + 1; end;
+  if s0.valid & s0.kind = TIMER & s0.ring = ring then total := total + 1; end;
+  if s1.valid & s1.kind = TIMER & s1.ring = ring then total := total + 1; end;
+  if s2.valid & s2.kind = TIMER & s2.ring = ring then total := total + 1; end;
+  return total;
+end;
+
+function probe_forced(): boolean;
+begin
+  return !held_valid & sweep_wait = WAIT_LIMIT;
+end;
+
+-- OP SEMANTICS
+
+procedure fire(var word: word_t; var running: boolean; var irq: boolean);
+begin
+  irq := true;
+  word.armed := false;
+  word.count := 0;
+  running := false;
+end;
+
+-- Shared by the pointer loop and the reference.
+procedure apply(op: op_t; deadline_passed: boolean;
+                var word: word_t; var running: boolean;
+                var entry: boolean; var irq: boolean);
+begin
+  entry := false;
+  irq := false;
+
+  switch op.kind
+  case INIT:
+    word.prod := 0;
+    word.cons := 0;
+    word.count := 0;
+    word.armed := false;
+    running := false;
+
+  case EVENT:
+    if op.enable & distance(word.prod, word.cons) < SIZE then
+      entry := true;
+      word.prod := (word.prod + 1) % INDEX_MOD;
+      if word.count < THRESHOLD then
+        word.count := word.count + 1;
+      end;
+      if word.armed then
+        if word.count >= THRESHOLD then
+          fire(word, running, irq);
+        elsif !running then
+          running := true;
+        end;
+      end;
+    end;
+
+  case ARM:
+    if op.enable then
+      word.cons := op.cons;
+      if word.prod != word.cons then
+        fire(word, running, irq);
+      else
+        word.armed := true;
+      end;
+    end;
+
+  case TIMER:
+    if running & deadline_passed then
+      running := false;
+      if word.armed then
+        fire(word, running, irq);
+      end;
+    end;
+  end;
+end;
+
+-- The other rings have no state word and take only events and timer ops.
+-- Each event writes an entry, and on an armed ring starts the timer. A due
+-- timer op fires.
+procedure apply_wordless(op: op_t; deadline_passed: boolean;
+                         var running: boolean; var entry: boolean; var irq: boolean);
+begin
+  entry := false;
+  irq := false;
+
+  if op.kind = EVENT then
+    entry := true;
+    running := op.ring != POLLED_RING;
+  elsif running & deadline_passed then
+    irq := true;
+    running := false;
+  end;
+end;
+
+-- POINTER LOOP INPUT
+
+-- The youngest result ahead of S2 wins. The bank read of the op in S2 cannot
+-- have seen the write-back of the three ops ahead of it, because the bank
+-- returns old data when one address is read and written at one edge. The
+-- timer bit is written back and forwarded with the word.
+procedure forward(var word: word_t; var running: boolean);
+begin
+  if wb.valid & wb.ring = WORD_RING then
+    word := wb.word;
+    running := wb.running;
+  elsif h1.valid then
+    word := h1.word;
+    running := h1.running;
+  elsif h2.valid then
+    word := h2.word;
+    running := h2.running;
+  else
+    word := s2.data;
+    running := s2.running;
+  end;
+end;
+
+-- S0 SELECT
+
+function offer_kind(offer: offer_t): kind_t;
+begin
+  if offer = OFFER_TIMER then return TIMER; end;
+  if offer < OFFER_ARM then return EVENT; end;
+  if offer < OFFER_INIT then return ARM; end;
+  return INIT;
+end;
+
+function offer_ring(offer: offer_t): ring_t;
+begin
+  if offer < OFFER_ARM then return offer - OFFER_EVENT; end;
+  return WORD_RING;
+end;
+
+-- Timer ops go ahead of events, and arms and ring inits may go ahead of them.
+-- A probe that has waited for the wait limit takes the slot.
+function legal_offer(offer: offer_t): boolean;
+begin
+  if stall | probe_forced() then
+    return offer = OFFER_NONE;
+  end;
+  if held_valid then
+    return offer = OFFER_TIMER | offer >= OFFER_ARM;
+  end;
+  return offer != OFFER_TIMER;
+end;
+
+-- CLOCK
+
+ruleset offer: offer_t; pop_entry: boolean; pop_irq: boolean do
+rule "clock"
+  legal_offer(offer)
+  & (!pop_entry | out_count > 0)
+  & (!pop_irq | irq_count > 0)
+==>
+var
+  advance: boolean;
+  ring: ring_t;
+  word: word_t;
+  running: boolean;
+  entry: boolean;
+  irq: boolean;
+  old_running: boolean;
+  ref_op: op_t;
+  ref_result: word_t;
+  ref_result_running: boolean;
+  ref_entry: boolean;
+  ref_irq: boolean;
+  result: result_t;
+  next_s1: op_t;
+  port_busy: array [bank_t] of boolean;
+  out_next: 0..OUT_DEPTH+1;
+  irq_next: 0..IRQ_DEPTH+1;
+begin
+  advance := !stall;
+
+  -- Pointer loop (S2)
+  undefine result;
+  result.valid := false;
+  undefine word;
+  if s2.valid then
+    ring := s2.ring;
+    if ring != WORD_RING then
+      running := timer_bits[ring];
+      if wb.valid & wb.ring = ring then
+        running := wb.running;
+      end;
+      old_running := running;
+      apply_wordless(s2, expired[ring], running, entry, irq);
+    else
+      if s2.kind != INIT then
+        forward(word, running);
+      end;
+      apply(s2, expired[ring], word, running, entry, irq);
+    end;
+
+    if advance then
+      if ring = WORD_RING then
+        ref_op := s2;
+        if s2.kind != INIT then
+          ref_op.enable := ref_enable;
+        end;
+        ref_result := ref_word;
+        ref_result_running := ref_running;
+        apply(ref_op, expired[ring], ref_result, ref_result_running, ref_entry, ref_irq);
+        assert word = ref_result & running = ref_result_running
+             & entry = ref_entry & irq = ref_irq
+          "data";
+      end;
+
+      result.valid := true;
+      result.ring := ring;
+      result.word := word;
+      result.running := running;
+      result.entry := entry;
+      result.irq := irq;
+    end;
+  end;
+
+  -- Bank read at the S0 exit edge, old data on a write to the same address
+  undefine next_s1;
+  next_s1.valid := false;
+  for b: bank_t do
+    port_busy[b] := false;
+  end;
+  if advance & s0.valid then
+    next_s1 := s0;
+    if s0.kind = INIT then
+      if s0.ring = WORD_RING then
+        ctx_enable := s0.enable;
+      end;
+    elsif !(s1.valid & s1.ring = s0.ring) then
+      port_busy[bank_of(s0.ring)] := true;
+      if s0.ring = WORD_RING then
+        next_s1.enable := ctx_enable;
+        next_s1.data := bank;
+      end;
+    elsif s0.ring = WORD_RING then
+      next_s1.enable := ctx_enable;
+    end;
+  end;
+
+  -- Sweep. A ring whose timer op is held or already in the pipeline is passed
+  -- over, so one expiry gets one timer op.
+  if held_valid then
+    if advance & offer = OFFER_TIMER then
+      held_valid := false;
+    end;
+  elsif !timer_bits[sweep_ring] | timer_op_count(sweep_ring) > 0 then
+    sweep_ring := (sweep_ring + 1) % RING_COUNT;
+    sweep_wait := 0;
+  elsif in_flight(sweep_ring) then
+    held_valid := true;
+    held_ring := sweep_ring;
+    sweep_ring := (sweep_ring + 1) % RING_COUNT;
+    sweep_wait := 0;
+  elsif !port_busy[bank_of(sweep_ring)] then
+    if sweep_ring = WORD_RING then
+      assert bank = ref_word & timer_bits[WORD_RING] = ref_running "probe reads the current word";
+    end;
+    if expired[sweep_ring] then
+      held_valid := true;
+      held_ring := sweep_ring;
+    end;
+    sweep_ring := (sweep_ring + 1) % RING_COUNT;
+    sweep_wait := 0;
+  elsif sweep_wait < WAIT_LIMIT then
+    sweep_wait := sweep_wait + 1;
+  end;
+
+  -- Reference, and the deadline flags of timers that start or stop
+  if result.valid then
+    if ring = WORD_RING then
+      if ref_result_running != ref_running then
+        expired[ring] := false;
+      end;
+      ref_word := ref_result;
+      ref_running := ref_result_running;
+      if s2.kind = INIT then
+        ref_enable := s2.enable;
+      end;
+    elsif running != old_running then
+      expired[ring] := running;
+    end;
+  end;
+
+  -- Write-back of the word and the timer bit, repeated while stalled
+  if wb.valid then
+    timer_bits[wb.ring] := wb.running;
+    if wb.ring = WORD_RING then
+      bank := wb.word;
+    end;
+  end;
+
+  -- Formatter into the queues, pops from the crossbar and the interrupt merge
+  out_next := out_count;
+  irq_next := irq_count;
+  if advance & wb.valid then
+    if wb.entry then out_next := out_next + 1; end;
+    if wb.irq then irq_next := irq_next + 1; end;
+  end;
+  if pop_entry then out_next := out_next - 1; end;
+  if pop_irq then irq_next := irq_next - 1; end;
+  assert out_next <= OUT_DEPTH & irq_next <= IRQ_DEPTH "no entry lost under stall";
+  out_count := out_next;
+  irq_count := irq_next;
+  stall := out_next = OUT_DEPTH | irq_next = IRQ_DEPTH;
+
+  -- Advance
+  if advance then
+    h2 := h1;
+    undefine h1;
+    h1.valid := wb.valid & wb.ring = WORD_RING;
+    if h1.valid then
+      h1.word := wb.word;
+      h1.running := wb.running;
+    end;
+    wb := result;
+    s2 := s1;
+    if s1.valid & s1.ring = WORD_RING then
+      s2.running := timer_bits[WORD_RING];
+    end;
+    s1 := next_s1;
+
+    undefine s0;
+    s0.valid := offer != OFFER_NONE;
+    if s0.valid then
+      s0.kind := offer_kind(offer);
+      if offer = OFFER_TIMER then
+        s0.ring := held_ring;
+        undefine held_ring;
+      else
+        s0.ring := offer_ring(offer);
+      end;
+      if s0.kind = ARM then
+        s0.cons := offer - OFFER_ARM;
+      end;
+      if s0.kind = INIT then
+        s0.enable := offer = OFFER_INIT + 1;
+      end;
+    end;
+  end;
+end;
+end;
+
+-- The deadline of WORD_RING passes independently of the clock rule. Those of
+-- the other rings pass as soon as their timers start.
+rule "deadline passes"
+  ref_running & !expired[WORD_RING]
+==>
+begin
+  expired[WORD_RING] := true;
+end;
+
+-- START
+
+startstate "rings created"
+begin
+  ctx_enable := true;
+  bank.prod := 0;
+  bank.cons := 0;
+  bank.count := 0;
+  bank.armed := false;
+  for ring: ring_t do
+    timer_bits[ring] := false;
+    expired[ring] := false;
+  end;
+  ref_enable := true;
+  ref_word := bank;
+  ref_running := false;
+
+  undefine s0;
+  s0.valid := false;
+  undefine s1;
+  s1.valid := false;
+  undefine s2;
+  s2.valid := false;
+  undefine wb;
+  wb.valid := false;
+  undefine h1;
+  h1.valid := false;
+  undefine h2;
+  h2.valid := false;
+  stall := false;
+  out_count := 0;
+  irq_count := 0;
+
+  sweep_ring := 0;
+  held_valid := false;
+  undefine held_ring;
+  sweep_wait := 0;
+end;
+
+-- PROPERTIES
+
+invariant "applied once"
+  !(wb.valid & wb.ring = WORD_RING)
+  -> bank = ref_word & timer_bits[WORD_RING] = ref_running;
+
+invariant "context"
+  !(s1.valid & s1.kind = INIT & s1.ring = WORD_RING)
+  & !(s2.valid & s2.kind = INIT & s2.ring = WORD_RING)
+  -> ctx_enable = ref_enable;
+
+invariant "one timer op per expiry"
+  forall ring: ring_t do
+    timer_op_count(ring) <= 1
+  end;
+
+invariant "a running timer belongs to an armed ring"
+  ref_running -> ref_word.armed;
