@@ -1,5 +1,5 @@
 LEVELS := cqm_slice braintree_cqm
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 12
 
 .PHONY: all test ci-function ci-flow ci-equiv ci-early ci-floorplan model signoff views clean
 
@@ -27,6 +27,7 @@ ci-early: gpl-cqm_slice synth-braintree_cqm
 
 ci-floorplan: gpl-cqm_slice
 	$(MAKE) check-floorplan-cqm_slice
+	$(MAKE) check-floorplan-fault
 
 clean:
 	rm -rf build/*
