@@ -1,4 +1,8 @@
 LEVELS := cqm_slice braintree_cqm
+
+# ASAP7 comes from the installed flow scripts
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 SIGNOFF_JOBS ?= 12
 
 .PHONY: all test ci-function ci-flow ci-equiv ci-early ci-floorplan model signoff views clean
