@@ -1,0 +1,114 @@
+# Our own simulations with poppy, on the RTL and on netlists written out by laypnr.
+
+# SIM_STAGE names the layout stage whose DEF is simulated (gpl, place, or a
+# later one), or synth for the synthesized netlists (reset and BIST only).
+SIM_STAGE ?= gpl
+SIM_SEED ?= 1
+SIM_TIMEOUT ?= 600
+SIM_LAYPNR := laypnr -threads 4 -no_splash -exit
+SIM_ENV = SIMULATE=tools/sim/run.sh SIM_SEED=$(SIM_SEED) SIM_TIMEOUT=$(SIM_TIMEOUT)
+
+# CELL MODELS
+# The kit models the R flavour only. L and SL have the same functions, so
+# their models are copies under the other names, kept in the build folder.
+SIM_KIT_CELLS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_$(group).v)
+SIM_CELLS := $(foreach flavour,R L SL,build/sims/cells/asap7_$(flavour).v)
+
+build/sims/cells/asap7_%.v: $(SIM_KIT_CELLS)
+	@mkdir -p $(@D)
+	@echo "cell models $@"
+	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+SIM_MACROS := $(wildcard model/macros/*.sv)
+SIM_RTL := $(wildcard rtl/*.sv)
+
+# NETLISTS
+# $(call sim_netlist,LEVEL,STAGE) and $(call sim_chains,LEVEL,STAGE)
+sim_netlist = $(if $(filter synth,$(2)),build/$(1)/synth/$(1).v,build/sims/netlist/$(1)_$(2).v)
+sim_chains = build/sims/netlist/$(1)_$(2).chains
+
+# The DEF is only read: a missing one stops the run, and none is rebuilt here.
+build/sims/netlist/cqm_slice_%.v build/sims/netlist/cqm_slice_%.chains &: \
+    build/cqm_slice/%/cqm_slice.def scripts/sim_netlist.tcl scripts/shift_sim_trace.tcl
+	@mkdir -p $(@D)
+	LEVEL=cqm_slice STAGE=$* OUT=build/sims/netlist/cqm_slice_$*.v CHAINS_OUT=build/sims/netlist/cqm_slice_$*.chains \
+	  $(SIM_LAYPNR) -log build/sims/netlist/cqm_slice_$*.log scripts/sim_netlist.tcl > /dev/null
+
+build/sims/netlist/braintree_cqm_%.v build/sims/netlist/braintree_cqm_%.chains &: \
+    build/braintree_cqm/%/braintree_cqm.def build/sims/netlist/cqm_slice_%.chains scripts/sim_netlist.tcl scripts/shift_sim_trace.tcl
+	@mkdir -p $(@D)
+	LEVEL=braintree_cqm STAGE=$* OUT=build/sims/netlist/braintree_cqm_$*.v CHAINS_OUT=build/sims/netlist/braintree_cqm_$*.chains \
+	  SLICE_CHAINS=build/sims/netlist/cqm_slice_$*.chains \
+	  $(SIM_LAYPNR) -log build/sims/netlist/braintree_cqm_$*.log scripts/sim_netlist.tcl > /dev/null
+
+# Synthesized netlists are taken as they are, so they are left out of the
+# prerequisites, which would otherwise rebuild synthesis and layout.
+sim_inputs = $(filter-out build/cqm_slice/synth/% build/braintree_cqm/synth/%,$(1))
+
+SIM_RTL_SOURCES = build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL)
+SIM_SLICE_SOURCES = $(SIM_CELLS) $(SIM_MACROS) $(call sim_netlist,cqm_slice,$(SIM_STAGE))
+SIM_TOP_SOURCES = $(SIM_SLICE_SOURCES) $(call sim_netlist,braintree_cqm,$(SIM_STAGE))
+
+# RESET
+reset-sim: $(SIM_RTL_SOURCES) $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/reset_sim scripts/sim_driver.sh tests/reset_tb.sv
+	@status=0; \
+	$(SIM_ENV) scripts/reset_sim build/sims/reset/rtl $(SIM_RTL_SOURCES) || status=1; \
+	$(SIM_ENV) scripts/reset_sim build/sims/reset/$(SIM_STAGE) $(SIM_TOP_SOURCES) || status=1; \
+	exit $$status
+
+# SCAN SHIFT
+shift-sim-cqm_slice: $(SIM_SLICE_SOURCES) $(call sim_chains,cqm_slice,$(SIM_STAGE)) scripts/shift_sim scripts/sim_driver.sh tests/shift_tb.sv
+	$(SIM_ENV) scripts/shift_sim $(call sim_chains,cqm_slice,$(SIM_STAGE)) build/sims/shift/cqm_slice_$(SIM_STAGE) \
+	  $(SIM_SLICE_SOURCES)
+
+shift-sim-braintree_cqm: $(SIM_TOP_SOURCES) $(call sim_chains,braintree_cqm,$(SIM_STAGE)) scripts/shift_sim scripts/sim_driver.sh tests/shift_tb.sv
+	$(SIM_ENV) scripts/shift_sim $(call sim_chains,braintree_cqm,$(SIM_STAGE)) build/sims/shift/braintree_cqm_$(SIM_STAGE) \
+	  -D SHIFT_TOP $(SIM_TOP_SOURCES)
+
+# BIST
+bist-sim: $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/bist_sim scripts/sim_driver.sh tests/bist_tb.sv
+	$(SIM_ENV) scripts/bist_sim build/sims/bist/$(SIM_STAGE) $(SIM_TOP_SOURCES)
+
+# PLANTED FAULTS
+# Each check must fail on its fault and name it: a floating ready output, a
+# slice chain with one flop bypassed, and a stuck bit in slice 2's second
+# state bank (BIST_FAIL bit 11).
+SIM_FAULT_DIR := build/sims/fault
+
+reset-sim-fault: $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/reset_sim scripts/reset_sim_fault.tcl
+	@mkdir -p $(SIM_FAULT_DIR)
+	LEVEL=braintree_cqm STAGE=$(SIM_STAGE) OUT=$(SIM_FAULT_DIR)/braintree_cqm_reset.v FAULT=scripts/reset_sim_fault.tcl \
+	  $(SIM_LAYPNR) -log $(SIM_FAULT_DIR)/braintree_cqm_reset.log scripts/sim_netlist.tcl > /dev/null
+	if $(SIM_ENV) scripts/reset_sim $(SIM_FAULT_DIR)/reset $(SIM_SLICE_SOURCES) $(SIM_FAULT_DIR)/braintree_cqm_reset.v \
+	    > $(SIM_FAULT_DIR)/reset.txt; then \
+	  cat $(SIM_FAULT_DIR)/reset.txt; echo "reset_sim passed a floating rx_cmpl_ready"; exit 1; fi
+	@cat $(SIM_FAULT_DIR)/reset.txt
+	@grep -q -E '^reset: control rx_cmpl_ready unknown' $(SIM_FAULT_DIR)/reset.txt
+
+shift-sim-fault: $(SIM_SLICE_SOURCES) $(call sim_chains,cqm_slice,$(SIM_STAGE)) scripts/shift_sim scripts/shift_sim_fault.tcl
+	@mkdir -p $(SIM_FAULT_DIR)
+	LEVEL=cqm_slice STAGE=$(SIM_STAGE) OUT=$(SIM_FAULT_DIR)/cqm_slice_shift.v FAULT=scripts/shift_sim_fault.tcl \
+	  $(SIM_LAYPNR) -log $(SIM_FAULT_DIR)/cqm_slice_shift.log scripts/sim_netlist.tcl > /dev/null
+	if $(SIM_ENV) scripts/shift_sim $(call sim_chains,cqm_slice,$(SIM_STAGE)) $(SIM_FAULT_DIR)/shift \
+	    $(SIM_CELLS) $(SIM_MACROS) $(SIM_FAULT_DIR)/cqm_slice_shift.v > $(SIM_FAULT_DIR)/shift.txt; then \
+	  cat $(SIM_FAULT_DIR)/shift.txt; echo "shift_sim passed a chain with a bypassed flop"; exit 1; fi
+	@cat $(SIM_FAULT_DIR)/shift.txt
+	@grep -q -E '^shift: chain scan_in\[5\] .* mismatches' $(SIM_FAULT_DIR)/shift.txt
+	@if grep -E '^shift: chain scan_in\[([0-46-9]|1[0-9])\] .* mismatches' $(SIM_FAULT_DIR)/shift.txt; then \
+	  echo "shift_sim failed chains beside the faulty one"; exit 1; fi
+
+# The netlists keep the flattened instance names, so the stuck cell is
+# reached by another path than in the RTL.
+bist-sim-fault: $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/bist_sim tests/bist_tb.sv
+	@mkdir -p $(SIM_FAULT_DIR)
+	if $(SIM_ENV) scripts/bist_sim $(SIM_FAULT_DIR)/bist -D BIST_STUCK -D BIST_NETLIST $(SIM_TOP_SOURCES) \
+	    > $(SIM_FAULT_DIR)/bist.txt; then \
+	  cat $(SIM_FAULT_DIR)/bist.txt; echo "bist_sim passed a stuck bit"; exit 1; fi
+	@cat $(SIM_FAULT_DIR)/bist.txt
+	@grep -q -E '^bist: failed SRAM bit 11 ' $(SIM_FAULT_DIR)/bist.txt
+
+sim-faults: reset-sim-fault shift-sim-fault bist-sim-fault
+
+.PHONY: reset-sim shift-sim-cqm_slice shift-sim-braintree_cqm bist-sim
+.PHONY: reset-sim-fault shift-sim-fault bist-sim-fault sim-faults
