@@ -11,6 +11,7 @@ all: test
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
 include model/model.mk
 
 # CI
