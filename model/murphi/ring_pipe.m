@@ -11,13 +11,13 @@ const
   IRQ_DEPTH: 1;             -- interrupt queue
   WAIT_LIMIT: 1;            -- sweep wait before it takes an op slot
 
-  -- S0 offers: none, the held timer op, events, arms and ring inits of WORD_RING
+  -- S0 offers: none, the held timer op, events, an arm and a ring init of WORD_RING
   OFFER_NONE: 0;
   OFFER_TIMER: 1;
   OFFER_EVENT: 2;
   OFFER_ARM: OFFER_EVENT + RING_COUNT;
-  OFFER_INIT: OFFER_ARM + INDEX_MOD;
-  OFFER_COUNT: OFFER_INIT + 2;
+  OFFER_INIT: OFFER_ARM + 1;
+  OFFER_COUNT: OFFER_INIT + 1;
 
 type
   ring_t: 0..RING_COUNT-1;
@@ -38,7 +38,6 @@ type
     valid: boolean;
     kind: kind_t;
     ring: ring_t;
-    cons: index_t;          -- consumer index of an arm
     enable: boolean;        -- new enable of a ring init, context enable of other ops
     data: word_t;           -- bank data, undefined when the read was skipped
     running: boolean;       -- timer bit of WORD_RING, read as the op leaves S1
@@ -136,7 +135,7 @@ begin
 end;
 
 -- Shared by the pointer loop and the reference.
-procedure apply(op: op_t; deadline_passed: boolean;
+procedure apply(op: op_t; cons: index_t; deadline_passed: boolean;
                 var word: word_t; var running: boolean;
                 var entry: boolean; var irq: boolean);
 begin
@@ -169,7 +168,7 @@ begin
 
   case ARM:
     if op.enable then
-      word.cons := op.cons;
+      word.cons := cons;
       if word.prod != word.cons then
         fire(word, running, irq);
       else
@@ -259,11 +258,14 @@ end;
 
 -- CLOCK
 
-ruleset offer: offer_t; pop_entry: boolean; pop_irq: boolean do
+-- Nothing before S2 uses the consumer index of an arm, so the model picks it
+-- as the arm leaves S2.
+ruleset offer: offer_t; pop_entry: boolean; pop_irq: boolean; cons: index_t do
 rule "clock"
   legal_offer(offer)
   & (!pop_entry | out_count > 0)
   & (!pop_irq | irq_count > 0)
+  & (cons = 0 | (!stall & s2.valid & s2.kind = ARM))
 ==>
 var
   advance: boolean;
@@ -303,7 +305,7 @@ begin
       if s2.kind != INIT then
         forward(word, running);
       end;
-      apply(s2, expired[ring], word, running, entry, irq);
+      apply(s2, cons, expired[ring], word, running, entry, irq);
     end;
 
     if advance then
@@ -314,7 +316,7 @@ begin
         end;
         ref_result := ref_word;
         ref_result_running := ref_running;
-        apply(ref_op, expired[ring], ref_result, ref_result_running, ref_entry, ref_irq);
+        apply(ref_op, cons, expired[ring], ref_result, ref_result_running, ref_entry, ref_irq);
         assert word = ref_result & running = ref_result_running
              & entry = ref_entry & irq = ref_irq
           "data";
@@ -329,7 +331,9 @@ begin
     end;
   end;
 
-  -- Bank read at the S0 exit edge, old data on a write to the same address
+  -- Bank read at the S0 exit edge, old data on a write to the same address.
+  -- Each ring init flips the enable bit, so the ring is disabled and created
+  -- again in turn.
   undefine next_s1;
   next_s1.valid := false;
   for b: bank_t do
@@ -338,9 +342,8 @@ begin
   if advance & s0.valid then
     next_s1 := s0;
     if s0.kind = INIT then
-      if s0.ring = WORD_RING then
-        ctx_enable := s0.enable;
-      end;
+      next_s1.enable := !ctx_enable;
+      ctx_enable := !ctx_enable;
     elsif !(s1.valid & s1.ring = s0.ring) then
       port_busy[bank_of(s0.ring)] := true;
       if s0.ring = WORD_RING then
@@ -443,12 +446,6 @@ begin
         undefine held_ring;
       else
         s0.ring := offer_ring(offer);
-      end;
-      if s0.kind = ARM then
-        s0.cons := offer - OFFER_ARM;
-      end;
-      if s0.kind = INIT then
-        s0.enable := offer = OFFER_INIT + 1;
       end;
     end;
   end;
