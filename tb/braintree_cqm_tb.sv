@@ -12,6 +12,7 @@ module braintree_cqm_tb;
   localparam real SAMPLE_FRACTION = 0.85;
   localparam int  INIT_MIN_CYCLES = 2000;  // the sweep writes 2,048 map words through one port
   localparam int  QUIESCE_CYCLES  = 40;    // for the ports to drain before they must read not ready
+  localparam int  DRAIN_AFTER_HOLD = 16;   // cycles that a held output port may keep a slice stalled
 
   // CLOCKS AND RESETS
   real  core_period_ns;
@@ -120,6 +121,7 @@ module braintree_cqm_tb;
   int           offer_seq [2];
   logic [255:0] offer_record [2];
   longint       accepted_events [2];
+  longint       refused_offers [2];     // cycles with a record on offer and the port not ready
 
   // DOORBELL SOURCE
   logic [26:0]  doorbell_script [$];     // {ring, consumer, arm}
@@ -143,6 +145,7 @@ module braintree_cqm_tb;
   int           latency_max;
   int           latency_count;
   bit           latency_on;
+  longint       last_held_cycle;
 
   // CHECK WINDOWS
   bit           checks_on;
@@ -327,6 +330,12 @@ module braintree_cqm_tb;
     if (quiesce_cycle >= 0 && cycle > quiesce_cycle && readies)
       sb.fail("an engine or doorbell port is ready while the block is quiesced");
 
+    // A slice may stall while an output is held, which the timer bound does not count.
+    if ((wr0_valid && !wr0_ready) || (wr1_valid && !wr1_ready) || (irq_valid && !irq_ready))
+      last_held_cycle = cycle;
+    if (cycle - last_held_cycle <= DRAIN_AFTER_HOLD)
+      sb.held_cycles++;
+
     // INTERRUPTS AHEAD OF THE ENTRIES OF THE SAME CYCLE
     if (irq_valid && irq_ready)
       sb.on_irq(irq_func, irq_vector);
@@ -353,11 +362,15 @@ module braintree_cqm_tb;
       sb.on_event(offer_seq[0]);
       offer_taken[0] = 1;
       accepted_events[0]++;
+    end else if (rx_cmpl_valid) begin
+      refused_offers[0]++;
     end
     if (tx_cmpl_valid && tx_cmpl_ready) begin
       sb.on_event(offer_seq[1]);
       offer_taken[1] = 1;
       accepted_events[1]++;
+    end else if (tx_cmpl_valid) begin
+      refused_offers[1]++;
     end
     while (sb.rearm_requests.size() > 0)
       doorbell_script.push_back(sb.rearm_requests.pop_front());
@@ -599,6 +612,7 @@ module braintree_cqm_tb;
     int          rings [$];
     longint      start_cycle;
     longint      start_events;
+    longint      start_refused;
     longint      window;
     int          ring;
 
@@ -625,13 +639,17 @@ module braintree_cqm_tb;
     source_queues[0] = queues[0];
     source_queues[1] = queues[1];
     next_cycle();
-    start_cycle  = cycle;
-    start_events = accepted_events[0] + accepted_events[1];
+    start_cycle   = cycle;
+    start_events  = accepted_events[0] + accepted_events[1];
+    start_refused = refused_offers[0] + refused_offers[1];
     stream(0, 100);
     stream(1, 100);
     wait_cycles(3000);
     window = cycle - start_cycle;
     $display("FIGURE dual_slice_events_per_kcycle %0d", (accepted_events[0] + accepted_events[1] - start_events) * 1000 / window);
+    if (refused_offers[0] + refused_offers[1] != start_refused)
+      sb.fail($sformatf("engine ports refused %0d records in %0d cycles of events to two slices, which take two a cycle",
+                        refused_offers[0] + refused_offers[1] - start_refused, window));
 
     // Re-arm every 16 entries
     sb.rearm_every = 16;
@@ -651,6 +669,10 @@ module braintree_cqm_tb;
     int     ring;
     longint start_cycle;
     longint start_events;
+    longint start_rx;
+    longint start_tx;
+    longint rx_taken;
+    longint tx_taken;
     longint window;
 
     budget = 30000;
@@ -668,11 +690,21 @@ module braintree_cqm_tb;
     next_cycle();
     start_cycle  = cycle;
     start_events = accepted_events[0] + accepted_events[1];
+    start_rx     = accepted_events[0];
+    start_tx     = accepted_events[1];
     stream(0, 100);
     stream(1, 100);
     wait_cycles(2000);
     window = cycle - start_cycle;
     $display("FIGURE single_ring_events_per_kcycle %0d", (accepted_events[0] + accepted_events[1] - start_events) * 1000 / window);
+    rx_taken = accepted_events[0] - start_rx;
+    tx_taken = accepted_events[1] - start_tx;
+    if (rx_taken + tx_taken < window)
+      sb.fail($sformatf("one ring took %0d records in %0d cycles, below one a cycle", rx_taken + tx_taken, window));
+
+    // Both engines offer in every cycle, so round-robin takes them in turn.
+    if (rx_taken > tx_taken + 2 || tx_taken > rx_taken + 2)
+      sb.fail($sformatf("engines took %0d and %0d records into one slice, not in turn", rx_taken, tx_taken));
 
     // One engine, then random rates
     source_auto[1] = 0;
@@ -1109,9 +1141,10 @@ module braintree_cqm_tb;
 
   // TIMERS
   task automatic test_timers();
-    int rings [$];
-    int ring;
-    int stream_ring;
+    int     rings [$];
+    int     ring;
+    int     stream_ring;
+    longint start_refused;
 
     budget = 40000;
     bring_up();
@@ -1168,6 +1201,47 @@ module braintree_cqm_tb;
     wait_cycles(16 * 4 + 800);
     stop_traffic();
 
+    // Timers that are not due
+    // Rings 101 and 102 run timers on both state banks of slice 0 through the window. Every
+    // event goes to ring 100, so the sweep finds a bank read port free, and no slot is lost.
+    regs.write(ADDR_TIMER_TICK, 32'd64);
+    stream_ring = 100;
+    regs.write_context(stream_ring, ring_context(stream_ring, 13, 7, 7));
+    regs.map_queue(0, 330, stream_ring);
+    for (int i = 1; i <= 3; i++) begin
+      regs.write_context(stream_ring + i, ring_context(stream_ring + i, 8, 7, (i < 3) ? 7 : 2));
+      regs.map_queue(1, 330 + i, stream_ring + i);
+    end
+    arm_ring(stream_ring + 1);
+    arm_ring(stream_ring + 2);
+    wait_sources();
+    wait_cycles(20);
+    send(1, 331);
+    send(1, 332);
+    wait_sources();
+    wait_cycles(40);
+    source_queues[0].delete();
+    source_queues[0].push_back(11'd330);
+    stream(0, 100);
+    wait_cycles(100);
+    start_refused = refused_offers[0];
+    wait_cycles(3000);
+    if (refused_offers[0] != start_refused)
+      sb.fail($sformatf("one ring refused %0d records while only timers that were not due ran in its slice",
+                        refused_offers[0] - start_refused));
+
+    // A timer op in the stream
+    arm_ring(stream_ring + 3);
+    while (doorbell_script.size() > 0 || doorbell_valid)
+      next_cycle();
+    wait_cycles(20);
+    send(1, 333);
+    wait_cycles(4 * 64 + 400);
+    stop_traffic();
+    regs.check_ring_state(stream_ring);
+    regs.check_ring_state(stream_ring + 3);
+    regs.write(ADDR_TIMER_TICK, 32'd4);
+
     // Full ring under steady traffic
     ring = 768 + 9;
     regs.write_context(ring, ring_context(ring, 3, 7, 5));
@@ -1195,8 +1269,8 @@ module braintree_cqm_tb;
     send(1, 321);
     wait_drain(1000);
     regs.check_counters();
-    $display("timer interrupts came at most %0d cycles after their deadline, against %0d allowed",
-             sb.timer_lateness, sb.timer_slack);
+    $display("timer interrupts came at most %0d cycles after their deadline, and at least %0d cycles inside their bound",
+             sb.timer_lateness, sb.timer_spare);
   endtask
 
   // RING INIT
@@ -1643,6 +1717,7 @@ module braintree_cqm_tb;
     latency_max          = 0;
     latency_count        = 0;
     latency_on           = 0;
+    last_held_cycle      = -1000;
     accepted_doorbells   = 0;
     doorbell_valid       = 0;
     doorbell_taken       = 0;
@@ -1658,6 +1733,7 @@ module braintree_cqm_tb;
       offer_seq[e]       = 0;
       offer_record[e]    = '0;
       accepted_events[e] = 0;
+      refused_offers[e]  = 0;
       wr_waiting[e]      = 0;
       wr_held[e]         = '0;
     end

@@ -79,7 +79,11 @@ package cqm_registers_pkg;
     task raw(input bit write, input logic [15:0] address, input logic [31:0] data,
              output logic [31:0] rdata, output bit error);
       apb_status_t status;
+      register_t   target;
       access(write, address, data, rdata, error, status);
+      target = decode_address(address);
+      if (target.kind inside {REG_RING_CTX, REG_RING_STATE})
+        sb.side_ops++;
     endtask
 
     // CHECKED ACCESSES

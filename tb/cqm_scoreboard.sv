@@ -3,7 +3,9 @@ package cqm_scoreboard_pkg;
 
   localparam int MAX_EVENTS   = 1 << 17;
   localparam int LATE_CYCLES  = 4000;  // an entry or interrupt this much older than its cause counts as lost
-  localparam int TIMER_SLACK  = 384;   // one sweep over 256 rings, a 16-cycle wait for a bank port, the timer op and the port
+  localparam int TIMER_BASE   = 261;   // timer bound into the slice's interrupt queue
+  localparam int TIMER_RING   = 18;    // and per running timer, with events on the probed bank
+  localparam int TIMER_PATH   = 48;    // acceptance to the op that starts the timer, release and merge to the port
   localparam int LOOSE_PRODS  = 64;    // how far an event may move when both engines send to its ring
 
   typedef enum int {SEQ_FREE, SEQ_EXPECT, SEQ_DROPPED, SEQ_DEFERRED, SEQ_SEEN, SEQ_LOST} seq_state_t;
@@ -33,6 +35,11 @@ package cqm_scoreboard_pkg;
     longint      fired;
     longint      earliest;
     longint      latest;
+    longint      deadline;    // timers: cycle by which the deadline tick has come
+    int          running;     // timers: most running timers seen in the slice
+    longint      held_mark;
+    longint      ops_mark;
+    bit          late_round;  // first expiry after a shorter period may take one more round
     bit          has_prod;    // the firing entry is known: its ring's entries up to it must lead
     int          epoch;
     logic [15:0] prod;
@@ -113,8 +120,11 @@ package cqm_scoreboard_pkg;
     irq_expect_t irqs [$];
     int          last_fired_order [SLICES][2];
     int          irqs_seen;
-    int          timer_slack;
     longint      timer_lateness;    // most cycles from a deadline to its interrupt
+    longint      timer_spare;       // fewest cycles left before a timer interrupt would have been late
+    longint      held_cycles;       // cycles in which an output was held or had just been released
+    longint      side_ops;          // doorbells and table ops, which each cost their slice a cycle
+    bit          period_shortened [RINGS];
     bit          trace_irqs;
     bit          allow_races;
 
@@ -149,8 +159,10 @@ package cqm_scoreboard_pkg;
       entries_expected = 0;
       entries_seen     = 0;
       irqs_seen        = 0;
-      timer_slack      = TIMER_SLACK;
       timer_lateness   = -1_000_000;
+      timer_spare      = 1_000_000;
+      held_cycles      = 0;
+      side_ops         = 0;
       trace_irqs       = 0;
       allow_races      = 0;
       rearm_every      = 0;
@@ -161,9 +173,10 @@ package cqm_scoreboard_pkg;
         ring_engines_epoch[r] = -1;
         ring_seen_next[r]  = '0;
         ring_seen_epoch[r] = model.epoch[r];
-        ring_inflight[r]   = 0;
-        rearm_ring[r]      = 0;
-        rearm_mark[r]      = 0;
+        ring_inflight[r]    = 0;
+        rearm_ring[r]       = 0;
+        rearm_mark[r]       = 0;
+        period_shortened[r] = 0;
       end
       for (int s = 0; s < SLICES; s++)
         for (int e = 0; e < 2; e++) begin
@@ -270,6 +283,7 @@ package cqm_scoreboard_pkg;
       fire_kind_t  kind;
       logic [15:0] lowest;
       logic [15:0] distance;
+      side_ops++;
       if (defer_kind != DEFER_NONE && ring_deferred(ring))
         fail($sformatf("bench ambiguity: doorbell to ring %0d while its change is pending", ring));
 
@@ -316,20 +330,25 @@ package cqm_scoreboard_pkg;
 
     function irq_expect_t blank_expect(int ring, fire_kind_t kind);
       irq_expect_t wanted;
-      wanted.kind     = kind;
-      wanted.ring     = ring;
-      wanted.func     = context_func(model.ctx[ring]);
-      wanted.vec_off  = context_vec_off(model.ctx[ring]);
-      wanted.fired    = now;
-      wanted.earliest = now;
-      wanted.latest   = now + LATE_CYCLES;
-      wanted.has_prod = 0;
-      wanted.epoch    = model.epoch[ring];
-      wanted.prod     = '0;
-      wanted.ordered  = 0;
-      wanted.slice    = ring >> 8;
-      wanted.engine   = 0;
-      wanted.order    = 0;
+      wanted.kind       = kind;
+      wanted.ring       = ring;
+      wanted.func       = context_func(model.ctx[ring]);
+      wanted.vec_off    = context_vec_off(model.ctx[ring]);
+      wanted.fired      = now;
+      wanted.earliest   = now;
+      wanted.latest     = now + LATE_CYCLES;
+      wanted.deadline   = now;
+      wanted.running    = 0;
+      wanted.held_mark  = held_cycles;
+      wanted.ops_mark   = side_ops;
+      wanted.late_round = 0;
+      wanted.has_prod   = 0;
+      wanted.epoch      = model.epoch[ring];
+      wanted.prod       = '0;
+      wanted.ordered    = 0;
+      wanted.slice      = ring >> 8;
+      wanted.engine     = 0;
+      wanted.order      = 0;
       return wanted;
     endfunction
 
@@ -354,13 +373,52 @@ package cqm_scoreboard_pkg;
       irq_expect_t wanted;
       longint      tick;
       longint      period;
-      tick            = longint'(model.cycles_per_tick());
-      period          = longint'(context_period(model.ctx[ring]));
-      wanted          = blank_expect(ring, FIRE_TIMER);
-      wanted.fired    = started;
-      wanted.earliest = started + (period - 1) * tick;
-      wanted.latest   = started + period * tick + longint'(timer_slack);
+      int          slice;
+      int          running;
+      tick              = longint'(model.cycles_per_tick());
+      period            = longint'(context_period(model.ctx[ring]));
+      wanted            = blank_expect(ring, FIRE_TIMER);
+      wanted.fired      = started;
+      wanted.earliest   = started + (period - 1) * tick;
+      wanted.deadline   = started + period * tick;
+      wanted.late_round = period_shortened[ring];
+      period_shortened[ring] = 0;
       irqs.push_back(wanted);
+
+      // Every timer already running in the slice may now wait behind one more.
+      slice   = ring >> 8;
+      running = 0;
+      foreach (irqs[i])
+        if (irqs[i].kind == FIRE_TIMER && irqs[i].slice == slice)
+          running++;
+      foreach (irqs[i])
+        if (irqs[i].kind == FIRE_TIMER && irqs[i].slice == slice && irqs[i].running < running)
+          irqs[i].running = running;
+      refresh_timers();
+    endfunction
+
+    // Deadline plus the stated bound for R running timers, with the cycles that the bound leaves out.
+    function longint timer_limit(irq_expect_t wanted);
+      longint bound;
+      bound = longint'(TIMER_BASE + TIMER_RING * wanted.running);
+      if (wanted.late_round)
+        bound *= 2;
+      return wanted.deadline + bound + longint'(TIMER_PATH) + (held_cycles - wanted.held_mark)
+             + (side_ops - wanted.ops_mark);
+    endfunction
+
+    function void refresh_timers();
+      foreach (irqs[i])
+        if (irqs[i].kind == FIRE_TIMER)
+          irqs[i].latest = timer_limit(irqs[i]);
+    endfunction
+
+    // A ring init that shortens the period may leave the next expiry one sweep round late.
+    function void note_context(int ring, logic [63:0] value);
+      if (context_period(value) < context_period(model.ctx[ring]))
+        period_shortened[ring] = 1;
+      else
+        period_shortened[ring] = 0;
     endfunction
 
     // Lets the timer interrupt of a ring come at once, for an arm that may have fired it instead.
@@ -415,12 +473,16 @@ package cqm_scoreboard_pkg;
                  wanted.ring, wanted.fired, wanted.earliest, wanted.latest);
 
       if (wanted.kind == FIRE_TIMER) begin
-        if (now - (wanted.latest - timer_slack) > timer_lateness)
-          timer_lateness = now - (wanted.latest - timer_slack);
+        wanted.latest = timer_limit(wanted);
+        if (now - wanted.deadline > timer_lateness)
+          timer_lateness = now - wanted.deadline;
+        if (wanted.latest - now < timer_spare)
+          timer_spare = wanted.latest - now;
         if (now < wanted.earliest)
           fail($sformatf("timer interrupt of ring %0d came %0d cycles before its deadline", wanted.ring, wanted.earliest - now));
         if (now > wanted.latest)
-          fail($sformatf("timer interrupt of ring %0d came %0d cycles after its deadline", wanted.ring, now - (wanted.latest - timer_slack)));
+          fail($sformatf("timer interrupt of ring %0d came %0d cycles after its deadline, %0d allowed with %0d timers running",
+                         wanted.ring, now - wanted.deadline, wanted.latest - wanted.deadline, wanted.running));
         if (model.apply_timer(wanted.ring) != FIRE_TIMER)
           fail($sformatf("timer interrupt of ring %0d, which is not armed", wanted.ring));
       end
@@ -556,6 +618,7 @@ package cqm_scoreboard_pkg;
       register_t target;
       target = decode_address(address);
       if (target.kind == REG_RING_CTX && target.high) begin
+        note_context(target.index, {data, model.staging});
         drop_timers(target.index);
         rearm_ring[target.index] = 0;
       end
@@ -589,6 +652,7 @@ package cqm_scoreboard_pkg;
     // PERIODIC AND FINAL CHECKS
     function void age_check();
       int seq;
+      refresh_timers();
       while (pending.size() > 0 && info[pending[0]].state != SEQ_EXPECT)
         void'(pending.pop_front());
       if (pending.size() > 0 && now - info[pending[0]].accepted > LATE_CYCLES) begin
@@ -626,6 +690,7 @@ package cqm_scoreboard_pkg;
           if (missing <= 3)
             fail($sformatf("event %0d (ring %0d producer %0d) never reached a write port", seq, info[seq].ring, info[seq].prod));
         end
+      refresh_timers();
       foreach (irqs[i])
         if (irqs[i].kind != FIRE_TIMER || irqs[i].latest < now)
           fail($sformatf("%s interrupt of ring %0d never came", irqs[i].kind.name(), irqs[i].ring));
@@ -768,6 +833,7 @@ package cqm_scoreboard_pkg;
       for (int i = 0; i < cut; i++)
         apply_event(defer_seqs[i]);
       if (defer_kind == DEFER_CONTEXT) begin
+        note_context(defer_ring, defer_ctx);
         drop_timers(defer_ring);
         model.write_context(defer_ring, defer_ctx);
       end else begin
