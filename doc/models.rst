@@ -17,8 +17,9 @@ of 5 minutes. It fails when a checker reports an error, does not print "No
 error found", or runs out of time. ``make model-faults`` makes each planted
 fault from its model with one sed edit, fails if the edit changes nothing, and
 expects the checker to stop with the fault's own message. The faults run on
-one thread, so the first error found is the same on every run. Neither target
-runs in CI.
+one thread, so the first error found is the same on every run, and have a
+time-out of 10 minutes because the deepest take about 5 on one thread. A cover
+property that is never reached is an error too. Neither target runs in CI.
 
 Ring protocol model
 ===================
@@ -87,8 +88,8 @@ One rule is one ``core_clk`` edge. Its parameters are the environment's inputs:
 the op that enters S0, whether the crossbar pops the output queue, whether the
 merge pops the interrupt queue, and the consumer index of an arm that leaves S2.
 Nothing before S2 uses that index, so choosing it there is the same as carrying
-it from S0. The deadline of ring 0 passes in a rule of its own. The model
-contains:
+it from S0. A timer tick is a rule of its own and can come between any two
+edges. The model contains:
 
 - the context RAM (enable field), the state word in its bank and the timer
   bitmap
@@ -104,22 +105,41 @@ contains:
   the op's data undefined
 - the stall of S0 to the formatter on a registered flag, set when the output
   queue or the interrupt queue will be full in the next cycle
-- the sweep, which visits one ring a cycle, probes a running ring on a free
-  bank read port, holds at most one timer op, issues a timer op without a probe
-  for a ring in flight, and takes an op slot for a probe that has waited for
-  the wait limit
+- the sweep of ``cqm_mod_sweep``, described below
 - events, arms, timer ops and ring inits with the rules of the interface
   specification (Ops), where each ring init flips the enable bit, so the ring
   is disabled and created again in turn
 - a reference holding ring 0's state word, timer bit and enable, updated once
   per op in program order as the op leaves S2
 
+The deadline is a field of the state word, kept as the number of ticks left
+until it passes. The period is 1 tick, so an event that starts the timer
+writes 1 and the next tick makes it 0. A tick counts down every copy of the
+word: the bank, the data in S1 and S2, the result in write-back, the two
+written results, the probe's data and the reference. A stale copy therefore
+keeps the deadline it was written with, and it is older than the current one
+when the timer has stopped and started again since. A stopped timer leaves its
+deadline in the word, and ring init writes 0, which counts as passed.
+
+The sweep walks the three rings in turn. A ring whose timer bit is clear takes
+one cycle. A running ring is probed whether an op on it is in flight or not.
+The probe reads the bank at an edge at which the op leaving S0 does not read
+the same bank, and the check in the next cycle compares the deadline it read
+with the ticks of that cycle and reads the timer bit again. When the bit is
+set and the deadline has passed, the sweep holds a timer op, which takes S0
+ahead of events, and the walker moves on as the op leaves S0. Otherwise the
+walker moves on at once. A probe that has waited for the wait limit keeps
+events out of S0 until it reads, while arms and ring inits can still take the
+slot. The walker stands still during a stall, but a check under way still ends
+and may leave a timer op held.
+
 Rings 0 and 2 share bank 0 and ring 1 is in bank 1. Only ring 0 carries a state
 word. Rings 1 and 2 take events and timer ops only, and hold no word. Every
 event on them writes an entry. Ring 1 is never armed and runs no timer. Each
-event on ring 2 starts its timer, whose deadline passes at once, and a due
-timer op fires. The forwarding compare is by ring, so a wrong match between
-rings reaches ring 0 as an undefined word and is an error.
+event on ring 2 starts its timer, whose deadline has passed by the time the
+sweep reads it, and a timer op for a running timer fires. The forwarding
+compare is by ring, so a wrong match between rings reaches ring 0 as an
+undefined word and is an error.
 
 .. list-table::
    :header-rows: 1
@@ -127,9 +147,9 @@ rings reaches ring 0 as an undefined word and is an error.
    * - item
      - size
    * - rings
-     - 3 (0 and 2 in bank 0, 1 in bank 1)
+     - 3 (0 and 2 in bank 0, 1 in bank 1), all of them in the sweep
    * - ring 0
-     - 1 entry, indices modulo 2, count threshold 2
+     - 1 entry, indices modulo 2, count threshold 2, timer period 1 tick
    * - output queue (``OUT_QUEUE_DEPTH``)
      - 2 entries
    * - interrupt queue
@@ -143,8 +163,8 @@ rings reaches ring 0 as an undefined word and is an error.
    * - check
      - how it is expressed
    * - data
-     - as an op leaves S2, the word, timer bit, entry and interrupt it computed
-       equal the reference applied to the same op
+     - as an op leaves S2, the word with its deadline, the timer bit, entry and
+       interrupt it computed equal the reference applied to the same op
    * - applied once
      - invariant: with no ring 0 op in write-back, the bank word and the timer
        bit equal the reference
@@ -153,10 +173,18 @@ rings reaches ring 0 as an undefined word and is an error.
        reference
    * - bank read skip
      - a skipped op that S2 cannot serve by forwarding reads an undefined word
-   * - probe reads the current word
-     - a probe of ring 0 reads the reference word and timer bit
+   * - stale probe hides no expiry
+     - a check that finds ring 0's timer bit set and its probed deadline not
+       passed finds the reference's deadline not passed either
+   * - no missed expiry
+     - the sweep passes over ring 0 at most once while the reference has its
+       timer running and the deadline passed, so the expiry gets its timer op
+       in the next round at the latest
    * - one timer op per expiry
-     - invariant: at most one timer op per ring is held or in S0 to S2
+     - invariant: at most one timer op per ring is held or in S0 to write-back
+   * - a full ring under traffic still fires (DR-24)
+     - cover: a timer op fires ring 0 while the ring is full, with an op on
+       the ring ahead of it in write-back and an event on it behind in S1
    * - no entry lost under stall
      - neither queue is pushed past its depth
    * - a running timer belongs to an armed ring
@@ -168,7 +196,7 @@ Results
 =======
 
 Both models pass. The times were taken with 4 threads on the shared 15-core
-machine at a load average of 7 to 12.
+machine at a load average of 4 to 12.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +210,18 @@ machine at a load average of 7 to 12.
      - 1,005,432
      - 1 s
    * - ``ring_pipe.m``
-     - 9,601,488
-     - 64,785,067
-     - 146 to 150 s
+     - 8,538,421
+     - 61,673,886
+     - 130 to 146 s
+
+Both covers of the pipeline model are reached. A timer op fires a full ring
+under traffic in 4,680 rule firings. The sweep passes over a due ring 0 in
+73,224, always when the timer bit is still clear because the write-back of
+the event that started the timer has not reached the bitmap, and a tick has
+passed the deadline in the meantime. In the RTL this needs a period of 1 tick
+and a tick at the edge after the event's S2. It costs one round of the sweep,
+as a deadline that passes just after the walker's visit does, and the next
+check catches it.
 
 Every planted fault fails with its own check.
 
@@ -215,12 +252,16 @@ Every planted fault fails with its own check.
    * - ``flag_without_irq_queue``
      - the stall flag looks at the output queue only
      - no entry lost under stall
-   * - ``probe_during_write_back``
-     - a ring in write-back counts as not in flight
-     - probe reads the current word
-   * - ``sweep_repeats_timer_op``
-     - the sweep does not pass over a ring whose timer op is on its way
+   * - ``walker_moves_in_stall``
+     - the walker moves and probes during a stall
      - one timer op per expiry
+   * - ``pass_over_in_flight``
+     - the sweep passes over a ring with an op in flight, as before DR-24
+     - no missed expiry
+   * - ``check_at_probe_time``
+     - the probed deadline is compared with the ticks at the read, not at the
+       check
+     - stale probe hides no expiry
 
 What the models leave out
 =========================
@@ -241,14 +282,22 @@ The pipeline model leaves out:
   on them
 - ring sizes above 1, count values above the threshold (the count saturates
   at 2 instead of 255), the overflow bit and the drop counters
-- the context fields other than enable
-- ``now``, periods and deadline values. A per-ring flag says whether the
-  deadline has passed, so a stale deadline in a probe is not modelled.
+- the context fields other than enable, so the period is always 1 tick. A
+  ring re-created with a shorter period, the exception stated with the timer
+  bound, cannot occur.
+- the 16-bit ``now`` and its compare over half the range. Deadlines here never
+  wrap, so a stall or quiesce of more than 2^15 ticks, after which the probe
+  and S2 read a passed deadline as not yet due, is not covered.
+- the no-missed-expiry check on ring 2, whose deadline passes at once. With it
+  the model had over 11 million states and took about 3.5 minutes, too close
+  to the time-out on a loaded machine.
 - the entry formatter content, the queues' contents (only their occupancy),
   the event buffer, the doorbell buffer and the configuration path. Any op can
   be offered in any cycle, within the priority rules.
 - the interrupt queue depth (8 in the RTL) and the 16-cycle sweep wait, cut to
   1 each
+- 253 of the 256 rings of the walker, so it comes back to a ring after 3
+  cycles without stall instead of 256
 - quiesce, the init sweep, BIST and reset
 - latency bounds, so the DR-02 bound is left to the ``timers`` run
 
@@ -277,31 +326,26 @@ them as below, and the models rely on them.
 6. A ring init reads neither the context nor the bank. It writes the context
    as it leaves S0, so later ops read the new context and no context forwarding
    is needed.
-7. A ring is in flight for the sweep while an op on it is in S0, S1, S2 or
-   write-back.
-8. The sweep passes over a ring whose timer op is held or in S0 to S2. In the
-   model the sweep comes back to a ring within 3 cycles, and it runs during a
-   stall. In the RTL the walker takes at least 256 cycles to come back and
-   stands still during a stall, which gives the same result.
+7. The probe's check compares the deadline with ``now`` of the check cycle,
+   not of the read, and reads the timer bit again in that cycle.
+8. The walker moves on from a ring as its timer op leaves S0. It comes back
+   after 3 cycles without stall in the model and after at least 256 in the
+   RTL. Either is enough, because the timer op has been written back before
+   the next check of its ring reads the timer bit.
 9. A held timer op goes ahead of events, and arms and ring inits may go ahead
-   of it. Only a waiting probe takes an op slot.
+   of it. A probe that has waited for the wait limit keeps events out of S0,
+   and arms and ring inits can still take the slot.
 10. The stall flag is computed from the occupancy at the end of the cycle,
     without the pop of the next cycle.
 
 Differences from the RTL
 ========================
 
-``cqm_mod_sweep`` probes every running ring, also a ring in flight, and holds a
-timer op only when the probed deadline has passed. The model follows the plan
-(Sweep) and never probes a ring in flight, but issues a timer op for it without
-looking at the deadline. It therefore covers what S2 must do with an early
-timer op, which is what a stale probe in the RTL produces. The claim in the RTL
-that a stale word never hides an expiry rests on deadlines only moving later,
-which the model does not cover because it has no deadline values.
-
-The RTL probe takes a cycle to return its data, and its forced probe takes an
-event slot, while the model decides in the cycle of the read and leaves the
-forced slot empty.
+The pipeline model follows ``cqm_mod_sweep`` in the probe of rings in flight,
+the check a cycle after the read, the single held timer op and the walker that
+stands still during a stall. What differs is the size (3 rings in the walk and
+a wait limit of 1 cycle) and the absence of quiesce, which in the RTL stops the
+walker and drops a held timer op.
 
 Counterexamples and bench scenarios
 ===================================
@@ -367,20 +411,30 @@ issue time of the second op over enough cycles to cover them.
        interrupt must arrive once in firing order, and every event must have
        its entry.
      - ``backpressure``
-   * - ``probe_during_write_back``: the sweep probes ring 0 while an arm that
-       stopped its timer is in write-back
-     - Ring armed with threshold 2, a period of 1 tick and ``TIMER_TICK`` of
-       8. One event starts the timer, and a doorbell with arm and consumer
-       index 0 follows 1 to 12 cycles later and fires, which stops the timer.
-       The pair is repeated over 300 trials, each shifted by one cycle against
-       the sweep. No timer interrupt may leave after the doorbell's interrupt,
-       and every interrupt must match the reference model.
-     - ``timers``
-   * - ``sweep_repeats_timer_op``: the sweep reaches ring 2 again while its
-       timer op is still in the pipeline and holds a second one
+   * - ``walker_moves_in_stall``: the output queue fills while the timer op
+       of ring 2 is in S2, and the walker goes round during the stall, probes
+       ring 2 before the op is written back and holds a second one
      - Ring armed with threshold 128 and a period of 1 tick. Once the deadline
        has passed, both write ports and ``irq_ready`` held low for 600 cycles
        while another ring of the slice streams events. Exactly one timer
-       interrupt for the expiry, and an assertion in the slice that at most one
-       timer op per ring is held or in S0 to S2.
+       interrupt for the expiry. The assertions in ``cqm_mod_sweep`` that the
+       walker moves by one ring at a time and stands still during a stall must
+       hold.
+     - ``timers``
+   * - ``pass_over_in_flight``: an event starts the timer of ring 0, and at
+       the walker's next visit another event on the ring is in flight, so the
+       due ring is passed over a second time
+     - Ring of 8 entries armed with a short period and filled, then events
+       to it on every cycle for longer than the timer bound. The timer
+       interrupt must arrive within the bound, although every event is
+       dropped and the ring is in flight at every probe.
+     - ``timers``
+   * - ``check_at_probe_time``: a tick passes ring 0's deadline between the
+       probe's read and its check, and the check passes over the ring
+     - Ring armed with threshold 2, a period of 1 tick and ``TIMER_TICK`` of
+       1. One event starts the timer, repeated over 300 trials, each shifted
+       by one cycle against the sweep. Every timer interrupt must arrive within
+       the timer bound and match the reference model. A one-round delay after
+       the tick is within the bound, so the run checks the probe at every
+       phase rather than this fault alone.
      - ``timers``

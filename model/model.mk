@@ -9,6 +9,7 @@ MURPHI_CC ?= gcc
 MURPHI_CFLAGS := -O2 -mcx16
 MURPHI_THREADS := 4
 MURPHI_TIMEOUT := 300
+MURPHI_FAULT_TIMEOUT := 600
 
 RUMUR_FLAGS := --deadlock-detection stuttering --colour off
 
@@ -47,10 +48,10 @@ model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.bin)
 # Each variant is made from its model with one sed edit and must fail with
 # its own message. A variant whose edit matches nothing fails the target.
 # Variants run on one thread, so the search order and the first error found
-# are the same on every run.
+# are the same on every run. The deepest take about 5 minutes on that thread.
 FAULTS := release_on_count prefix_from_produced phase_not_inverted arm_without_fire
 FAULTS += no_third_forward skip_across_bubbles flag_without_irq_queue
-FAULTS += probe_during_write_back sweep_repeats_timer_op
+FAULTS += walker_moves_in_stall pass_over_in_flight check_at_probe_time
 
 release_on_count.model := ring_protocol
 release_on_count.edit := s/covered(irq_queue\[0\], accepted_prefix())/covered(irq_queue[0], (prod + 2 * INDEX_MOD - out_count - stage_count[0] - stage_count[1]) % INDEX_MOD)/
@@ -80,13 +81,17 @@ flag_without_irq_queue.model := ring_pipe
 flag_without_irq_queue.edit := s/stall := out_next = OUT_DEPTH | irq_next = IRQ_DEPTH;/stall := out_next = OUT_DEPTH;/
 flag_without_irq_queue.error := Assertion failed: .*: no entry lost under stall
 
-probe_during_write_back.model := ring_pipe
-probe_during_write_back.edit := s/       | (wb.valid & wb.ring = ring);/;/
-probe_during_write_back.error := Assertion failed: .*: probe reads the current word
+walker_moves_in_stall.model := ring_pipe
+walker_moves_in_stall.edit := s/  elsif !stall then/  elsif true then/
+walker_moves_in_stall.error := invariant "one timer op per expiry" failed
 
-sweep_repeats_timer_op.model := ring_pipe
-sweep_repeats_timer_op.edit := s/  elsif !timer_bits\[sweep_ring\] | timer_op_count(sweep_ring) > 0 then/  elsif !timer_bits[sweep_ring] then/
-sweep_repeats_timer_op.error := invariant "one timer op per expiry" failed
+pass_over_in_flight.model := ring_pipe
+pass_over_in_flight.edit := s/    if !timer_bits\[walk\] then/    if !timer_bits[walk] | (s0.valid \& s0.ring = walk) | (s1.valid \& s1.ring = walk) | (s2.valid \& s2.ring = walk) | (wb.valid \& wb.ring = walk) then/
+pass_over_in_flight.error := Assertion failed: .*: no missed expiry
+
+check_at_probe_time.model := ring_pipe
+check_at_probe_time.edit := s/  count_down(probe_deadline);//
+check_at_probe_time.error := Assertion failed: .*: stale probe hides no expiry
 
 define FAULT_RULES
 $(MURPHI_BUILD)/faults/$(1).m: $(MURPHI_SOURCE)/$($(1).model).m model/model.mk
@@ -106,7 +111,7 @@ model-faults: $(FAULTS:%=$(MURPHI_BUILD)/faults/%.bin)
 	@status=0; \
 	for name in $(FAULTS); do \
 	  log=$(MURPHI_BUILD)/faults/$$name.log; \
-	  timeout $(MURPHI_TIMEOUT) $(MURPHI_BUILD)/faults/$$name.bin > $$log 2>&1; \
+	  timeout $(MURPHI_FAULT_TIMEOUT) $(MURPHI_BUILD)/faults/$$name.bin > $$log 2>&1; \
 	  code=$$?; \
 	  if [ $$code -ne 0 ] && [ $$code -ne 124 ] && grep -qE -f $(MURPHI_BUILD)/faults/$$name.expect $$log; then \
 	    echo "PASS $$name: $$(cat $(MURPHI_BUILD)/faults/$$name.expect)"; \

@@ -122,4 +122,13 @@ module cqm_mod_sweep (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(forced && (held || checking)))
     else $error("sweep forces a probe while it holds a timer op");
 
+  // One timer op per expiry rests on these two: the walker takes at least 256 cycles to come back
+  // to a ring, and a stall that holds a timer op in the pipeline holds the walker too.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   walk_ptr == $past(walk_ptr) || walk_ptr == $past(walk_ptr) + 8'd1)
+    else $error("walker skips a ring");
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+                   !$past(stall && !checking) || walk_ptr == $past(walk_ptr))
+    else $error("walker moves during a stall");
+
 endmodule

@@ -7,6 +7,7 @@ const
   SIZE: 1;                  -- ring size in entries
   INDEX_MOD: 2;             -- free-running indices are kept modulo 2 * SIZE
   THRESHOLD: 2;             -- count threshold
+  PERIOD: 1;                -- timer period in ticks
   OUT_DEPTH: 2;             -- OUT_QUEUE_DEPTH
   IRQ_DEPTH: 1;             -- interrupt queue
   WAIT_LIMIT: 1;            -- sweep wait before it takes an op slot
@@ -25,6 +26,7 @@ type
   index_t: 0..INDEX_MOD-1;
   count_t: 0..THRESHOLD;
   offer_t: 0..OFFER_COUNT-1;
+  deadline_t: 0..PERIOD;    -- ticks until the deadline passes, 0 once passed
   kind_t: enum { EVENT, ARM, TIMER, INIT };
 
   word_t: record            -- ring state word
@@ -32,6 +34,7 @@ type
     cons: index_t;
     count: count_t;
     armed: boolean;
+    deadline: deadline_t;
   end;
 
   op_t: record
@@ -46,6 +49,7 @@ type
   result_t: record
     valid: boolean;
     ring: ring_t;
+    timer: boolean;         -- the result of a timer op
     word: word_t;
     running: boolean;
     entry: boolean;
@@ -76,13 +80,14 @@ var
   irq_count: 0..IRQ_DEPTH;
 
   -- SWEEP
-  sweep_ring: ring_t;
-  held_valid: boolean;
-  held_ring: ring_t;
+  walk: ring_t;
   sweep_wait: 0..WAIT_LIMIT;
+  checking: boolean;                        -- probe data arrives
+  probe_deadline: deadline_t;
+  held_valid: boolean;                      -- timer op for the ring at walk
+  overdue: boolean;                         -- WORD_RING passed over when due
 
-  -- ENVIRONMENT AND REFERENCE
-  expired: array [ring_t] of boolean;       -- deadline has passed
+  -- REFERENCE
   ref_enable: boolean;
   ref_word: word_t;
   ref_running: boolean;
@@ -99,29 +104,36 @@ begin
   return (newer + INDEX_MOD - older) % INDEX_MOD;
 end;
 
-function in_flight(ring: ring_t): boolean;
-begin
-  return (s0.valid & s0.ring = ring)
-       | (s1.valid & s1.ring = ring)
-       | (s2.valid & s2.ring = ring)
-       | (wb.valid & wb.ring = ring);
-end;
-
-function timer_op_count(ring: ring_t): 0..4;
+function timer_op_count(ring: ring_t): 0..5;
 var
-  total: 0..4;
+  total: 0..5;
 begin
   total := 0;
-  if held_valid & held_ring = ring then total := total + 1; end;
+  if held_valid & walk = ring then total := total + 1; end;
   if s0.valid & s0.kind = TIMER & s0.ring = ring then total := total + 1; end;
   if s1.valid & s1.kind = TIMER & s1.ring = ring then total := total + 1; end;
   if s2.valid & s2.kind = TIMER & s2.ring = ring then total := total + 1; end;
+  if wb.valid & wb.timer & wb.ring = ring then total := total + 1; end;
   return total;
+end;
+
+-- A check that finds the timer still running and the probed deadline passed
+-- holds a timer op at once.
+function timer_ready(): boolean;
+begin
+  return held_valid | (checking & probe_deadline = 0 & timer_bits[walk]);
 end;
 
 function probe_forced(): boolean;
 begin
-  return !held_valid & sweep_wait = WAIT_LIMIT;
+  return sweep_wait = WAIT_LIMIT;
+end;
+
+-- The timer of WORD_RING runs and its deadline has passed, after every op
+-- that has left S2
+function due(): boolean;
+begin
+  return ref_running & ref_word.deadline = 0;
 end;
 
 -- OP SEMANTICS
@@ -135,7 +147,7 @@ begin
 end;
 
 -- Shared by the pointer loop and the reference.
-procedure apply(op: op_t; cons: index_t; deadline_passed: boolean;
+procedure apply(op: op_t; cons: index_t;
                 var word: word_t; var running: boolean;
                 var entry: boolean; var irq: boolean);
 begin
@@ -148,6 +160,7 @@ begin
     word.cons := 0;
     word.count := 0;
     word.armed := false;
+    word.deadline := 0;
     running := false;
 
   case EVENT:
@@ -162,6 +175,7 @@ begin
           fire(word, running, irq);
         elsif !running then
           running := true;
+          word.deadline := PERIOD;
         end;
       end;
     end;
@@ -177,7 +191,7 @@ begin
     end;
 
   case TIMER:
-    if running & deadline_passed then
+    if running & word.deadline = 0 then
       running := false;
       if word.armed then
         fire(word, running, irq);
@@ -187,10 +201,9 @@ begin
 end;
 
 -- The other rings have no state word and take only events and timer ops.
--- Each event writes an entry, and on an armed ring starts the timer. A due
--- timer op fires.
-procedure apply_wordless(op: op_t; deadline_passed: boolean;
-                         var running: boolean; var entry: boolean; var irq: boolean);
+-- Each event writes an entry, and on an armed ring starts the timer, whose
+-- deadline has passed by the time anything reads it. A timer op fires.
+procedure apply_wordless(op: op_t; var running: boolean; var entry: boolean; var irq: boolean);
 begin
   entry := false;
   irq := false;
@@ -198,7 +211,7 @@ begin
   if op.kind = EVENT then
     entry := true;
     running := op.ring != POLLED_RING;
-  elsif running & deadline_passed then
+  elsif running then
     irq := true;
     running := false;
   end;
@@ -244,16 +257,39 @@ begin
 end;
 
 -- Timer ops go ahead of events, and arms and ring inits may go ahead of them.
--- A probe that has waited for the wait limit takes the slot.
+-- A probe that has waited for the wait limit keeps events out of the slot.
 function legal_offer(offer: offer_t): boolean;
 begin
-  if stall | probe_forced() then
+  if stall then
     return offer = OFFER_NONE;
   end;
-  if held_valid then
+  if timer_ready() then
     return offer = OFFER_TIMER | offer >= OFFER_ARM;
   end;
+  if probe_forced() then
+    return offer = OFFER_NONE | offer >= OFFER_ARM;
+  end;
   return offer != OFFER_TIMER;
+end;
+
+-- SWEEP
+
+procedure step_walker();
+begin
+  walk := (walk + 1) % RING_COUNT;
+  sweep_wait := 0;
+end;
+
+-- A due ring may be passed over once, when the write-back that started its
+-- timer had not reached the timer bitmap. The next round must catch it.
+procedure pass_over();
+begin
+  cover "due ring passed over" walk = WORD_RING & due();
+  if walk = WORD_RING & due() then
+    assert !overdue "no missed expiry";
+    overdue := true;
+  end;
+  step_walker();
 end;
 
 -- CLOCK
@@ -274,7 +310,6 @@ var
   running: boolean;
   entry: boolean;
   irq: boolean;
-  old_running: boolean;
   ref_op: op_t;
   ref_result: word_t;
   ref_result_running: boolean;
@@ -299,13 +334,12 @@ begin
       if wb.valid & wb.ring = ring then
         running := wb.running;
       end;
-      old_running := running;
-      apply_wordless(s2, expired[ring], running, entry, irq);
+      apply_wordless(s2, running, entry, irq);
     else
       if s2.kind != INIT then
         forward(word, running);
       end;
-      apply(s2, cons, expired[ring], word, running, entry, irq);
+      apply(s2, cons, word, running, entry, irq);
     end;
 
     if advance then
@@ -316,14 +350,19 @@ begin
         end;
         ref_result := ref_word;
         ref_result_running := ref_running;
-        apply(ref_op, cons, expired[ring], ref_result, ref_result_running, ref_entry, ref_irq);
+        apply(ref_op, cons, ref_result, ref_result_running, ref_entry, ref_irq);
         assert word = ref_result & running = ref_result_running
              & entry = ref_entry & irq = ref_irq
           "data";
+        cover "timer fires a full ring under traffic"
+          s2.kind = TIMER & irq & distance(word.prod, word.cons) = SIZE
+          & wb.valid & wb.ring = WORD_RING
+          & s1.valid & s1.kind = EVENT & s1.ring = WORD_RING;
       end;
 
       result.valid := true;
       result.ring := ring;
+      result.timer := s2.kind = TIMER;
       result.word := word;
       result.running := running;
       result.entry := entry;
@@ -355,47 +394,45 @@ begin
     end;
   end;
 
-  -- Sweep. A ring whose timer op is held or already in the pipeline is passed
-  -- over, so one expiry gets one timer op.
-  if held_valid then
-    if advance & offer = OFFER_TIMER then
-      held_valid := false;
+  -- Sweep. The walker stands still during a stall, but a check under way
+  -- still ends, and may leave a timer op held. The walker moves on when its
+  -- timer op leaves S0.
+  if timer_ready() then
+    checking := false;
+    undefine probe_deadline;
+    held_valid := !(advance & offer = OFFER_TIMER);
+  elsif s0.valid & s0.kind = TIMER then
+    if advance then
+      step_walker();
     end;
-  elsif !timer_bits[sweep_ring] | timer_op_count(sweep_ring) > 0 then
-    sweep_ring := (sweep_ring + 1) % RING_COUNT;
-    sweep_wait := 0;
-  elsif in_flight(sweep_ring) then
-    held_valid := true;
-    held_ring := sweep_ring;
-    sweep_ring := (sweep_ring + 1) % RING_COUNT;
-    sweep_wait := 0;
-  elsif !port_busy[bank_of(sweep_ring)] then
-    if sweep_ring = WORD_RING then
-      assert bank = ref_word & timer_bits[WORD_RING] = ref_running "probe reads the current word";
+  elsif checking then
+    checking := false;
+    undefine probe_deadline;
+    if walk = WORD_RING & timer_bits[walk] then
+      assert !due() "stale probe hides no expiry";
     end;
-    if expired[sweep_ring] then
-      held_valid := true;
-      held_ring := sweep_ring;
+    pass_over();
+  elsif !stall then
+    if !timer_bits[walk] then
+      pass_over();
+    elsif !port_busy[bank_of(walk)] then
+      checking := true;
+      sweep_wait := 0;
+      probe_deadline := 0;
+      if walk = WORD_RING then
+        probe_deadline := bank.deadline;
+      end;
+    elsif sweep_wait < WAIT_LIMIT then
+      sweep_wait := sweep_wait + 1;
     end;
-    sweep_ring := (sweep_ring + 1) % RING_COUNT;
-    sweep_wait := 0;
-  elsif sweep_wait < WAIT_LIMIT then
-    sweep_wait := sweep_wait + 1;
   end;
 
-  -- Reference, and the deadline flags of timers that start or stop
-  if result.valid then
-    if ring = WORD_RING then
-      if ref_result_running != ref_running then
-        expired[ring] := false;
-      end;
-      ref_word := ref_result;
-      ref_running := ref_result_running;
-      if s2.kind = INIT then
-        ref_enable := s2.enable;
-      end;
-    elsif running != old_running then
-      expired[ring] := running;
+  -- Reference
+  if result.valid & ring = WORD_RING then
+    ref_word := ref_result;
+    ref_running := ref_result_running;
+    if s2.kind = INIT then
+      ref_enable := s2.enable;
     end;
   end;
 
@@ -442,23 +479,52 @@ begin
     if s0.valid then
       s0.kind := offer_kind(offer);
       if offer = OFFER_TIMER then
-        s0.ring := held_ring;
-        undefine held_ring;
+        s0.ring := walk;
       else
         s0.ring := offer_ring(offer);
       end;
     end;
   end;
+
+  if !due() then
+    overdue := false;
+  end;
 end;
 end;
 
--- The deadline of WORD_RING passes independently of the clock rule. Those of
--- the other rings pass as soon as their timers start.
-rule "deadline passes"
-  ref_running & !expired[WORD_RING]
+-- TIME
+
+procedure count_down(var deadline: deadline_t);
+begin
+  if !isundefined(deadline) then
+    if deadline > 0 then
+      deadline := deadline - 1;
+    end;
+  end;
+end;
+
+function counting(deadline: deadline_t): boolean;
+begin
+  return !isundefined(deadline) & deadline > 0;
+end;
+
+-- A tick may come between any two edges. Every copy of the word counts down,
+-- so a stale copy keeps the deadline it was written with.
+rule "tick"
+  counting(bank.deadline) | counting(ref_word.deadline)
+  | counting(s1.data.deadline) | counting(s2.data.deadline)
+  | counting(wb.word.deadline) | counting(h1.word.deadline)
+  | counting(h2.word.deadline) | counting(probe_deadline)
 ==>
 begin
-  expired[WORD_RING] := true;
+  count_down(bank.deadline);
+  count_down(ref_word.deadline);
+  count_down(s1.data.deadline);
+  count_down(s2.data.deadline);
+  count_down(wb.word.deadline);
+  count_down(h1.word.deadline);
+  count_down(h2.word.deadline);
+  count_down(probe_deadline);
 end;
 
 -- START
@@ -470,9 +536,9 @@ begin
   bank.cons := 0;
   bank.count := 0;
   bank.armed := false;
+  bank.deadline := 0;
   for ring: ring_t do
     timer_bits[ring] := false;
-    expired[ring] := false;
   end;
   ref_enable := true;
   ref_word := bank;
@@ -494,10 +560,12 @@ begin
   out_count := 0;
   irq_count := 0;
 
-  sweep_ring := 0;
-  held_valid := false;
-  undefine held_ring;
+  walk := 0;
   sweep_wait := 0;
+  checking := false;
+  undefine probe_deadline;
+  held_valid := false;
+  overdue := false;
 end;
 
 -- PROPERTIES
