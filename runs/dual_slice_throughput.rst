@@ -55,4 +55,5 @@ bursts of interrupts filled the 4-entry interrupt queue, so it now holds 8.
      - 11
      - 11
 
-The Murphi pipeline model still holds the earlier sweep rule.
+The Murphi pipeline model was brought to the new rule afterwards and finds no
+counterexample (doc/models.rst).
