@@ -1,4 +1,8 @@
 LAYOUT_THREADS := 4
+
+# laypnr settings beyond OpenROAD's commands, read by the stages from the
+# clock tree on.
+LAYOUT_HOOK := tools/hooks/layout.tcl
 LAYOUT_LEVELS := cqm_slice braintree_cqm
 LAYPNR := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 OPENROAD := openroad -threads $(LAYOUT_THREADS) -no_splash -exit
@@ -12,14 +16,17 @@ LAYOUT_SDC_braintree_cqm ?= constraints/braintree_cqm_func.sdc
 # CHECK_STAGE=place for the legalized one.
 CHECK_STAGE ?= gpl
 
-# The top places the slice as a block from its placed abstract and timing model.
-LAYOUT_VIEWS_braintree_cqm := build/cqm_slice/place/cqm_slice.lef build/cqm_slice/place/cqm_slice_ss.lib
+# The top places the slice as a block from the routed slice's abstract and
+# timing models (synthesis of the top still reads the placed slice's model).
+SLICE_VIEWS := build/cqm_slice/views
+LAYOUT_VIEWS_braintree_cqm := $(SLICE_VIEWS)/cqm_slice.lef \
+  $(SLICE_VIEWS)/cqm_slice_slow.lib $(SLICE_VIEWS)/cqm_slice_typical.lib $(SLICE_VIEWS)/cqm_slice_fast.lib
 
 # $(1) level, $(2) stage folder, $(3) script. Wall time and peak memory go
 # to a file beside the log.
 define layout_stage
 	@mkdir -p build/$(1)/$(2)
-	LEVEL=$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) \
+	LEVEL=$(1) NETLIST=$(LAYOUT_NETLIST_$(1)) SDC=$(LAYOUT_SDC_$(1)) LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	  /usr/bin/time -f "$(1) $(3): %e s, %M KB" -o build/$(1)/$(2)/$(3).usage \
 	  $(LAYPNR) -log build/$(1)/$(2)/$(3).log flow/$(3).tcl
 	@cat build/$(1)/$(2)/$(3).usage
@@ -79,3 +86,77 @@ check-floorplan-fault: build/cqm_slice/gpl/cqm_slice.odb scripts/check_floorplan
 	grep -E '^FAIL' build/cqm_slice/fault/check.log
 
 .PHONY: check-floorplan-fault
+
+# CLOCK TREE, ROUTING AND FINISH
+
+KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+GDS_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS_cqm_slice := $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeregfile_128x64.lef
+GDS_LEFS_braintree_cqm := $(KIT)/lef/fakeram7_2048x39.lef $(KIT)/lef/fakeram7_256x32.lef $(SLICE_VIEWS)/cqm_slice.lef
+GDS_BLOCKS_braintree_cqm := build/cqm_slice/final/cqm_slice.gds
+
+# The kit ships no layout for its SRAMs, which stay black boxes.
+GDS_EMPTY := fake*
+
+define route_rules
+build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/clock_tree.tcl $(call LAYOUT_SCRIPTS,$(1))
+	$(call layout_stage,$(1),cts,clock_tree)
+
+build/$(1)/groute/$(1).odb: build/$(1)/cts/$(1).odb flow/global_route.tcl $(call LAYOUT_SCRIPTS,$(1))
+	$(call layout_stage,$(1),groute,global_route)
+
+build/$(1)/route/$(1).odb: build/$(1)/groute/$(1).odb flow/detail_route.tcl $(call LAYOUT_SCRIPTS,$(1))
+	$(call layout_stage,$(1),route,detail_route)
+
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).spef &: \
+    build/$(1)/route/$(1).odb flow/finish.tcl $(call LAYOUT_SCRIPTS,$(1))
+	$(call layout_stage,$(1),final,finish)
+
+build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_BLOCKS_$(1))
+	/usr/bin/time -f "$(1) merge_gds: %e s, %M KB" -o build/$(1)/final/merge_gds.usage \
+	  $(PYTHON_EXE) flow/merge_gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_$(1))) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) \
+	  --allow-empty '$(GDS_EMPTY)' --output $$@ > build/$(1)/final/merge_gds.log 2>&1 \
+	  || { cat build/$(1)/final/merge_gds.log; exit 1; }
+	@cat build/$(1)/final/merge_gds.usage
+
+build/$(1)/eco/$(1).odb: build/$(1)/final/$(1).odb flow/eco.tcl $(call LAYOUT_SCRIPTS,$(1))
+	$(call layout_stage,$(1),eco,eco)
+
+cts-$(1): build/$(1)/cts/$(1).odb
+route-$(1): build/$(1)/route/$(1).odb
+final-$(1): build/$(1)/final/$(1).gds
+eco-$(1): build/$(1)/eco/$(1).odb
+
+picture-routed-$(1): build/$(1)/final/$(1).def flow/picture.tcl
+	LEVEL=$(1) STAGE=final IMAGE=doc/img/$(1)_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+.PHONY: cts-$(1) route-$(1) final-$(1) eco-$(1) picture-routed-$(1)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
+
+# SLICE VIEWS
+
+# Each corner's timing model in a session of its own; the abstract comes with
+# the slow one.
+define slice_view
+$(SLICE_VIEWS)/cqm_slice_$(1).lib: build/cqm_slice/final/cqm_slice.odb build/cqm_slice/final/cqm_slice.spef \
+    flow/views.tcl $(call LAYOUT_SCRIPTS,cqm_slice)
+	@mkdir -p $(SLICE_VIEWS)
+	LEVEL=cqm_slice CORNER=$(1) SDC=$(LAYOUT_SDC_cqm_slice) \
+	  /usr/bin/time -f "cqm_slice views $(1): %e s, %M KB" -o $(SLICE_VIEWS)/views_$(1).usage \
+	  $(LAYPNR) -log $(SLICE_VIEWS)/views_$(1).log flow/views.tcl
+	@cat $(SLICE_VIEWS)/views_$(1).usage
+endef
+
+$(foreach corner,slow typical fast,$(eval $(call slice_view,$(corner))))
+
+$(SLICE_VIEWS)/cqm_slice.lef: $(SLICE_VIEWS)/cqm_slice_slow.lib
+
+views-cqm_slice: $(LAYOUT_VIEWS_braintree_cqm)
+
+.PHONY: views-cqm_slice

@@ -1,0 +1,116 @@
+# Project analyses across both levels: flat timing with laypnr, shift IR from
+# a poppy simulation and laypnr's power grid analysis, and the SLVT share.
+
+# STAGE names the layout stage analyzed: final once both levels are routed,
+# an earlier one (place) before.
+STAGE ?= final
+ANALYSIS_DIR = build/analysis/$(STAGE)
+ANALYSIS_FAULT_DIR = $(ANALYSIS_DIR)/fault
+ANALYSIS_TIMEOUT ?= 1800
+ANALYSIS_LAYPNR := laypnr -threads 4 -no_splash -exit
+ANALYSIS_ENV = LAYOUT_TOOL="$(ANALYSIS_LAYPNR)" ANALYSIS_TIMEOUT=$(ANALYSIS_TIMEOUT)
+
+# NETLISTS AND PARASITICS
+# Each level's netlist is written from the stage's DEF. Its parasitics are
+# the extracted ones at final and estimated from the placement before. The
+# DEF is not a prerequisite, so that no layout stage is ever rebuilt from
+# here: the recipe always runs, and writes only when the DEF is newer.
+define analysis_netlist
+$(ANALYSIS_DIR)/netlist/$(1).v $(ANALYSIS_DIR)/netlist/$(1).spef &: analysis-force
+	@test -r build/$(1)/$(STAGE)/$(1).def || { echo "missing input build/$(1)/$(STAGE)/$(1).def"; exit 1; }
+	@if [ $(ANALYSIS_DIR)/netlist/$(1).v -nt build/$(1)/$(STAGE)/$(1).def ] \
+	    && [ $(ANALYSIS_DIR)/netlist/$(1).spef -nt build/$(1)/$(STAGE)/$(1).def ] \
+	    && [ $(ANALYSIS_DIR)/netlist/$(1).v -nt scripts/flat_timing_level.tcl ]; then :; else \
+	  mkdir -p $(ANALYSIS_DIR)/netlist; \
+	  echo "netlist and parasitics of $(1) at $(STAGE)"; \
+	  LEVEL=$(1) STAGE=$(STAGE) OUT_DIR=$(ANALYSIS_DIR)/netlist \
+	    $(ANALYSIS_LAYPNR) -log $(ANALYSIS_DIR)/netlist/$(1).log scripts/flat_timing_level.tcl > /dev/null \
+	    || { tail -n 5 $(ANALYSIS_DIR)/netlist/$(1).log; exit 1; }; \
+	fi
+endef
+
+$(foreach level,cqm_slice braintree_cqm,$(eval $(call analysis_netlist,$(level))))
+
+analysis-force:
+
+ANALYSIS_NETLISTS = $(foreach level,cqm_slice braintree_cqm,$(ANALYSIS_DIR)/netlist/$(level).v $(ANALYSIS_DIR)/netlist/$(level).spef)
+
+# FLAT TIMING
+flat-timing: $(ANALYSIS_NETLISTS) scripts/flat_timing scripts/flat_timing.tcl
+	@mkdir -p $(ANALYSIS_DIR)/flat_timing
+	@status=0; \
+	$(ANALYSIS_ENV) scripts/flat_timing $(STAGE) $(ANALYSIS_DIR)/netlist $(ANALYSIS_DIR)/flat_timing \
+	  > $(ANALYSIS_DIR)/flat_timing/report.txt || status=1; \
+	cat $(ANALYSIS_DIR)/flat_timing/report.txt; exit $$status
+
+# The check must fail on slice 2 clocked 200 ps late, on the hold of the
+# paths into it from the top, and on missing slice parasitics.
+flat-timing-fault: $(ANALYSIS_NETLISTS) scripts/flat_timing scripts/flat_timing.tcl scripts/flat_timing_fault.tcl
+	@mkdir -p $(ANALYSIS_FAULT_DIR)
+	if $(ANALYSIS_ENV) scripts/flat_timing $(STAGE) $(ANALYSIS_DIR)/netlist $(ANALYSIS_FAULT_DIR)/flat_timing \
+	    scripts/flat_timing_fault.tcl > $(ANALYSIS_FAULT_DIR)/flat_timing.txt; then \
+	  cat $(ANALYSIS_FAULT_DIR)/flat_timing.txt; echo "flat_timing passed a late slice clock"; exit 1; fi
+	@grep -E '^FAIL flat_timing: (func|shift) fast top_to_slice hold' $(ANALYSIS_FAULT_DIR)/flat_timing.txt
+	rm -rf $(ANALYSIS_FAULT_DIR)/netlist
+	mkdir -p $(ANALYSIS_FAULT_DIR)/netlist
+	cp $(ANALYSIS_DIR)/netlist/*.v $(ANALYSIS_DIR)/netlist/braintree_cqm.spef $(ANALYSIS_FAULT_DIR)/netlist/
+	if $(ANALYSIS_ENV) scripts/flat_timing $(STAGE) $(ANALYSIS_FAULT_DIR)/netlist $(ANALYSIS_FAULT_DIR)/flat_timing \
+	    > $(ANALYSIS_FAULT_DIR)/flat_timing_missing.txt; then \
+	  cat $(ANALYSIS_FAULT_DIR)/flat_timing_missing.txt; echo "flat_timing passed without slice parasitics"; exit 1; fi
+	@grep -E '^FAIL flat_timing: missing input .*cqm_slice.spef' $(ANALYSIS_FAULT_DIR)/flat_timing_missing.txt
+
+# SHIFT IR
+# The chains are filled for longer than the longest chain (320 flops), then
+# ten cycles are dumped. The cell models are the simulations' own.
+SHIFT_IR_FILL ?= 330
+SHIFT_IR_CYCLES ?= 10
+SHIFT_IR_SIM_TIMEOUT ?= 1800
+SHIFT_IR_DIR = $(ANALYSIS_DIR)/shift_ir
+SHIFT_IR_DUMP = $(SHIFT_IR_DIR)/shift.vcd
+SHIFT_IR_SOURCES = $(foreach flavour,R L SL,build/sims/cells/asap7_$(flavour).v) $(wildcard model/macros/*.sv) \
+  $(ANALYSIS_DIR)/netlist/cqm_slice.v $(ANALYSIS_DIR)/netlist/braintree_cqm.v
+
+$(SHIFT_IR_DUMP): $(SHIFT_IR_SOURCES) scripts/shift_ir_sim scripts/shift_ir_tb.sv scripts/sim_driver.sh tools/sim/run.sh
+	SIMULATE=tools/sim/run.sh SIM_SEED=$(or $(SIM_SEED),1) SIM_TIMEOUT=$(SHIFT_IR_SIM_TIMEOUT) \
+	  scripts/shift_ir_sim $@ $(SHIFT_IR_FILL) $(SHIFT_IR_CYCLES) $(SHIFT_IR_DIR)/sim $(SHIFT_IR_SOURCES)
+
+shift-ir: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
+	@status=0; \
+	$(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(SHIFT_IR_DUMP) $(SHIFT_IR_DIR) > $(SHIFT_IR_DIR)/report.txt || status=1; \
+	cat $(SHIFT_IR_DIR)/report.txt; exit $$status
+
+# The check must fail on a dump in which slice 1's activity cannot be found.
+shift-ir-fault: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
+	@mkdir -p $(ANALYSIS_FAULT_DIR)/shift_ir
+	sed 's/^\$$scope module u_slice1 \$$end/$$scope module u_slice9 $$end/' $(SHIFT_IR_DUMP) \
+	  > $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd
+	if $(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd $(ANALYSIS_FAULT_DIR)/shift_ir \
+	    > $(ANALYSIS_FAULT_DIR)/shift_ir.txt; then \
+	  cat $(ANALYSIS_FAULT_DIR)/shift_ir.txt; echo "shift_ir passed a dump without slice 1"; exit 1; fi
+	@cat $(ANALYSIS_FAULT_DIR)/shift_ir.txt
+	@grep -q -E '^FAIL shift_ir: .*window A: no activity for u_slice1' $(ANALYSIS_FAULT_DIR)/shift_ir.txt
+	rm -f $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd $(ANALYSIS_FAULT_DIR)/shift_ir/window_*.vcd
+
+# SLVT SHARE
+# Each slice counts four times.
+SLVT_MAX_PCT := 35
+SLVT_DEFS = build/cqm_slice/$(STAGE)/cqm_slice.def:4 build/braintree_cqm/$(STAGE)/braintree_cqm.def
+
+slvt-share: scripts/cell_count
+	scripts/cell_count --slvt-max $(SLVT_MAX_PCT) $(SLVT_DEFS)
+
+# The check must fail on the top's DEF with its RVT cells swapped to SLVT.
+slvt-share-fault: scripts/cell_count
+	@mkdir -p $(ANALYSIS_FAULT_DIR)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/braintree_cqm/$(STAGE)/braintree_cqm.def \
+	  > $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
+	if scripts/cell_count --slvt-max $(SLVT_MAX_PCT) build/cqm_slice/$(STAGE)/cqm_slice.def:4 \
+	    $(ANALYSIS_FAULT_DIR)/braintree_cqm.def > $(ANALYSIS_FAULT_DIR)/slvt_share.txt; then \
+	  cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt; echo "cell_count passed an SLVT top"; exit 1; fi
+	@cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt
+	@grep -q -E '^FAIL SLVT share' $(ANALYSIS_FAULT_DIR)/slvt_share.txt
+	rm -f $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
+
+analysis-faults: flat-timing-fault shift-ir-fault slvt-share-fault
+
+.PHONY: flat-timing flat-timing-fault shift-ir shift-ir-fault slvt-share slvt-share-fault analysis-faults
