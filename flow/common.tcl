@@ -30,17 +30,39 @@ proc read_physical_views {} {
   }
 }
 
-# Slow corner only: every step up to placement is judged at SS.
+# Up to placement every step is judged at SS in the functional mode alone.
+# Later stages load both modes at SS and FF, and the slice's views are written
+# one corner a session.
+set timing_corners {slow}
+set timing_modes {func}
+set corner_tags {slow SS typical TT fast FF}
+
 proc read_timing_views {} {
-  global kit macro_libs
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE} {
-      read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz] 0]
-    }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  global kit macro_libs timing_corners corner_tags corner_libraries
+  set several [expr {[llength $timing_corners] > 1}]
+  if {$several} {
+    define_corners {*}$timing_corners
   }
-  foreach lib $macro_libs {
-    read_liberty $lib
+  set corner_libraries [dict create]
+  foreach corner $timing_corners {
+    set tag [dict get $corner_tags $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        lappend files $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+      }
+      lappend files $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files {*}[dict get $macro_libs $corner]
+    foreach file $files {
+      require_file $file
+      if {$several} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+    dict set corner_libraries $corner $files
   }
 
   # Repair keeps off the kit's thin sizes and off DFFHQx4, which has no scan twin.
@@ -56,21 +78,68 @@ proc require_file {path} {
 # CONSTRAINTS
 
 # Any warning while the SDC is read stops the run, because a constraint that
-# matches nothing is only a warning to the timer.
+# matches nothing is only a warning to the timer. Those about the libraries
+# and models, which the first timing update inside the SDC can print, are let
+# through, as is the note that a mode has several scenes. The port budgets
+# follow the clock tree once ::clock_tree_built is set.
+set library_warnings {STA-1122 STA-1556 STA-3792 STA-3793 STA-9716}
+
 proc read_constraints {{file ""}} {
-  global sdc_file
-  if {$file eq ""} {
-    set file $sdc_file
+  if {![info exists ::clock_tree_built]} {
+    set ::clock_tree_built 0
   }
-  require_file $file
-  set ::clock_tree_built 0
   utl::teeStringBegin
-  read_sdc $file
+  set failed [catch {read_constraint_files $file} result options]
   set messages [utl::teeStringEnd]
-  set warnings [regexp -all -line {^\[WARNING} $messages]
-  if {$warnings > 0} {
-    error "$file: $warnings warnings while reading the constraints"
+  if {$failed} {
+    return -options $options $result
   }
+  set warnings {}
+  foreach line [regexp -all -inline -line {^\[WARNING [A-Z]+-\d+\].*$} $messages] {
+    if {![regexp {^\[WARNING ([A-Z]+-\d+)\]} $line -> code] || $code ni $::library_warnings} {
+      lappend warnings $line
+    }
+  }
+  if {[llength $warnings] > 0} {
+    error "[llength $warnings] warnings while reading the constraints: [lindex $warnings 0]"
+  }
+}
+
+proc read_constraint_files {file} {
+  global sdc_file timing_modes timing_corners corner_libraries level
+  if {$file ne "" || [llength $timing_modes] == 1} {
+    if {$file eq ""} {
+      set file $sdc_file
+    }
+    require_file $file
+    read_sdc $file
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+    return
+  }
+
+  # Each mode after the first gets a scene at every corner, ahead of its
+  # constraints, which time the tree. The first takes over the corners' own.
+  foreach mode $timing_modes {
+    set file [expr {$mode eq "func" ? $sdc_file : "constraints/${level}_${mode}.sdc"}]
+    require_file $file
+    if {$mode ne [lindex $timing_modes 0]} {
+      set_mode $mode
+      set scenes [lmap scene [sta::scenes] {$scene name}]
+      foreach corner $timing_corners {
+        if {"${mode}_$corner" ni $scenes} {
+          define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
+        }
+      }
+    }
+    read_sdc -mode $mode $file
+    set_mode $mode
+    if {$::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $timing_modes 0]
 }
 
 proc check_constraints {} {
@@ -90,6 +159,10 @@ proc set_wire_layers {} {
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Clock wires are estimated as M5, where the tree is routed, rather than at
+  # the kit's mean clock resistance, which is nearly three times as high.
+  set_wire_rc -clock -layer M5
 }
 
 # STAGES
@@ -102,6 +175,15 @@ proc open_stage {stage {constraints ""}} {
   read_db $db
   read_constraints $constraints
   set_wire_layers
+}
+
+# Settings that only our router has come from a file in tools/, which the
+# make include names. The stages from the clock tree on read it.
+proc source_layout_hook {} {
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    require_file $::env(LAYOUT_HOOK)
+    uplevel #0 [list source $::env(LAYOUT_HOOK)]
+  }
 }
 
 proc save_stage {stage} {
@@ -176,7 +258,7 @@ proc place_fixed {inst x y orientation} {
 
 # Every port must fall in exactly one group of the level's pin plan.
 proc place_pin_groups {} {
-  global pin_groups pin_layers_horizontal pin_layers_vertical
+  global pin_groups pin_layers_horizontal pin_layers_vertical pin_length
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set placed_ports {}
@@ -201,6 +283,7 @@ proc place_pin_groups {} {
       error "port [get_name $port] is in no pin group"
     }
   }
+  set_pin_length -hor_length $pin_length -ver_length $pin_length
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
     -corner_avoidance 1.0 -min_distance 2 -min_distance_in_tracks
 }
@@ -282,4 +365,317 @@ proc check_supplies {{cells_on_rails 1}} {
       check_power_grid -net $net -floorplanning
     }
   }
+}
+
+# Buffers, inverters and nets that carry scan_en, from its port to the flops.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set parts {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend parts $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend parts $inst
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $parts
+}
+
+# The stitch stage builds the scan_en tree and marks it dont_touch, because
+# repair, which sees scan_en held at 0, would take it apart. Every buffer of
+# the stitch stage must still drive its own net, and all on the tree must be
+# dont_touch, buffers added by the slew repair of the clock tree stage too.
+proc check_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set buffers 0
+  foreach net [$block getNets] {
+    if {![regexp {^scan_enable_(\d+)$} [$net getName] -> index]} {
+      continue
+    }
+    set buffer [$block findInst scan_enable_buffer_$index]
+    if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] ne $net || [[$buffer findITerm A] getNet] eq "NULL"} {
+      error "scan_en tree: net [$net getName] lost its buffer"
+    }
+    incr buffers
+  }
+  if {$buffers == 0} {
+    error "scan_en has no buffer tree"
+  }
+  set added 0
+  foreach part [scan_enable_tree] {
+    if {[$part getTypeName] eq "dbInst"} {
+      if {![$part isDoNotTouch]} {
+        error "scan_en tree: [$part getName] is not dont_touch"
+      }
+      if {![string match scan_enable_buffer_* [$part getName]]} {
+        incr added
+      }
+    }
+  }
+  puts "scan_en tree: $buffers buffers of the stitch stage and $added added for slew, intact"
+}
+
+# PORT BUFFERS
+
+# Every port that switches must meet buffers or inverters alone: an input
+# must drive nothing else, and an output must be driven by one. Clocks get
+# the tree, the mode pins are held by case analysis, and a tied output does
+# not switch.
+proc bare_ports {} {
+  global unbuffered_ports
+  set bare_ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [regsub {\[\d+\]$} $name ""] in $unbuffered_ports} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {[string match TIE* $master_name]} {
+        set bare 0
+        break
+      }
+      if {$input || [$iterm isOutputSignal]} {
+        if {![regexp {^(BUF|INV)} $master_name]} {
+          set bare 1
+        }
+      }
+    }
+    if {$bare} {
+      lappend bare_ports $bterm
+    }
+  }
+  return $bare_ports
+}
+
+# Repairs buffer most ports on their own, so this runs after them. New
+# buffers still need legalizing.
+proc buffer_bare_ports {} {
+  global port_buffer
+  set count 0
+  foreach bterm [bare_ports] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] \
+        -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+        -buffer_name port_buffer -net_name port_net
+    }
+    incr count
+  }
+  puts "port buffers added: $count"
+}
+
+# REPORTS
+
+# Setup is judged at SS and hold at FF, in every mode loaded.
+proc report_timing_summary {report_dir} {
+  global timing_corners
+  file mkdir $report_dir
+  set slow_scenes {}
+  set fast_scenes {}
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    if {[string match *slow $name]} {
+      lappend slow_scenes $name
+    } elseif {[string match *fast $name]} {
+      lappend fast_scenes $name
+    }
+  }
+  if {$slow_scenes eq ""} {
+    set slow_scenes [lmap scene [sta::scenes] {$scene name}]
+  }
+  report_checks -path_delay max -scenes $slow_scenes -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths.rpt
+  report_checks -path_delay max -scenes $slow_scenes -group_path_count 1 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay max -scenes $slow_scenes -group_path_count 5 -format end -digits 1
+  if {$fast_scenes ne ""} {
+    report_checks -path_delay min -scenes $fast_scenes -group_path_count 20 -endpoint_path_count 1 \
+      -fields {slew cap fanout} -digits 1 > $report_dir/hold_paths.rpt
+    report_checks -path_delay min -scenes $fast_scenes -group_path_count 1 -digits 1
+    report_checks -path_delay min -scenes $fast_scenes -group_path_count 5 -format end -digits 1
+  }
+  report_clock_skew -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+# Threshold voltage share of the standard cells, against the 35% SLVT limit.
+proc report_vt_share {} {
+  set flavours [dict create R 0 L 0 SL 0]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+      incr total
+    }
+  }
+  dict for {flavour count} $flavours {
+    puts [format "cells %sVT: %d (%.1f%%)" $flavour $count [expr {100.0 * $count / $total}]]
+  }
+}
+
+# ABSTRACT
+
+# The abstract blocks M1 to M5 over the whole block, and M6 up to the reserved
+# band, which is a blockage inside the block but must stay open for the top.
+# Along the north and south edges a strip stays open from M3 to M6, where the
+# top reaches the pins. The writer's own shapes there are grown and merged,
+# and covered the pins, so the strips take the block's own metal instead: a
+# pin's net as more of the pin, all else as obstructions. A pin stops short of
+# the inner obstruction by a line-end spacing, or no wire could end on it.
+proc write_block_abstract {lef_file} {
+  global reserved_layer
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [$die xMax]
+  set height [$die yMax]
+  set strip [expr {round(0.3 * $dbu)}]
+  set pin_reach [expr {round(0.2 * $dbu)}]
+  set open_layers {M3 M4 M5 M6 V3 V4 V5}
+
+  set band_y0 $height
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $reserved_layer} {
+      set band_y0 [expr {min($band_y0, [$box yMin])}]
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+
+  # Metal and cuts of every net within the strips, clipped to them.
+  set pin_shapes [dict create]
+  set obstruction_shapes {}
+  foreach net [$block getNets] {
+    set boxes {}
+    if {[$net getWire] ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin [$net getWire]
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          set extent [$via getBBox]
+          lappend boxes {*}[via_boxes $via [expr {[$shape xMin] - [$extent xMin]}] [expr {[$shape yMin] - [$extent yMin]}]]
+        } else {
+          lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+          lappend boxes {*}[via_boxes $via {*}[$box getViaXY]]
+        } else {
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set pins [expr {[$net getSigType] in {POWER GROUND} ? {} : [lmap bterm [$net getBTerms] {$bterm getName}]}]
+    foreach box $boxes {
+      lassign $box layer x0 y0 x1 y1
+      if {$layer ni $open_layers} {
+        continue
+      }
+      set reach [expr {[llength $pins] > 0 ? $pin_reach : $strip}]
+      foreach {strip_y0 strip_y1} [list 0 $reach [expr {$height - $reach}] $height] {
+        if {$y1 <= $strip_y0 || $y0 >= $strip_y1} {
+          continue
+        }
+        set rect [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] [expr {double(max($y0, $strip_y0)) / $dbu}] \
+          [expr {double($x1) / $dbu}] [expr {double(min($y1, $strip_y1)) / $dbu}]]
+        if {[llength $pins] > 0} {
+          foreach pin $pins {
+            dict lappend pin_shapes $pin [list $layer $rect]
+          }
+        } else {
+          lappend obstruction_shapes [list $layer $rect]
+        }
+      }
+    }
+  }
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[$box yMin] < $strip || [$box yMax] > $height - $strip} {
+      error "[$inst getName] reaches into the abstract's open strips"
+    }
+  }
+
+  file mkdir [file dirname $lef_file]
+  write_abstract_lef $lef_file
+  set in [open $lef_file]
+  set lines [split [read $in] "\n"]
+  close $in
+
+  # The writer's obstructions on the routing and cut layers go; its others
+  # stay. Pins take their nets' metal in the strips.
+  set output {}
+  set section ""
+  set layer ""
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set section $pin
+    } elseif {$line eq "  OBS"} {
+      set section OBS
+      lappend output $line
+      foreach layer_name {M1 M2 M3 M4 M5 M6} {
+        set y0 [expr {$layer_name in $open_layers ? $strip : 0}]
+        set y1 [expr {$layer_name eq $reserved_layer ? $band_y0 : ($layer_name in $open_layers ? $height - $strip : $height)}]
+        lappend output "    LAYER $layer_name ;" [format "        RECT 0 %.3f %.3f %.3f ;" \
+          [expr {double($y0) / $dbu}] [expr {double($width) / $dbu}] [expr {double($y1) / $dbu}]]
+      }
+      foreach shape $obstruction_shapes {
+        lappend output "    LAYER [lindex $shape 0] ;" [lindex $shape 1]
+      }
+      continue
+    } elseif {[regexp {^  END } $line] || $line eq "  END"} {
+      set section ""
+    }
+    if {$section eq "OBS"} {
+      if {[regexp {^\s*LAYER (\S+)} $line -> layer]} {
+        if {[regexp {^[MV][1-6]$} $layer]} {
+          continue
+        }
+      } elseif {[regexp {^\s*RECT} $line] && [regexp {^[MV][1-6]$} $layer]} {
+        continue
+      }
+    }
+    lappend output $line
+    if {$section ni {"" OBS} && $line eq "    PORT" && [dict exists $pin_shapes $section]} {
+      foreach shape [dict get $pin_shapes $section] {
+        lappend output "      LAYER [lindex $shape 0] ;" [lindex $shape 1]
+      }
+    }
+  }
+  set out [open $lef_file w]
+  puts -nonewline $out [join $output "\n"]
+  close $out
+}
+
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  return $boxes
 }

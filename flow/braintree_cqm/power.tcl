@@ -28,7 +28,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 
-define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE \
+# The slices' grid spans their supply pins, below the reserved band. Over
+# the band the core grid's own M6 straps take the M7 vias, and a second set
+# there would break cut spacing.
+define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -grid_over_pg_pins \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 

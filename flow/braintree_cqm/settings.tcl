@@ -1,16 +1,21 @@
 set thread_count 4
+set route_thread_count 8                 ;# detailed route only
 
 # VIEWS
 
-set slice_views build/cqm_slice/place
+# The routed slice's abstract and timing models, one a corner.
+set slice_views build/cqm_slice/views
 set macro_lefs [list \
   $kit/lef/fakeram7_2048x39.lef \
   $kit/lef/fakeram7_256x32.lef \
   $slice_views/cqm_slice.lef]
-set macro_libs [list \
+set sram_libs [list \
   $kit/lib/NLDM/fakeram7_2048x39.lib \
-  $kit/lib/NLDM/fakeram7_256x32.lib \
-  $slice_views/cqm_slice_ss.lib]
+  $kit/lib/NLDM/fakeram7_256x32.lib]
+set macro_libs [dict create]
+foreach corner {slow typical fast} {
+  dict set macro_libs $corner [list {*}$sram_libs $slice_views/cqm_slice_$corner.lib]
+}
 
 # FLOORPLAN
 
@@ -62,6 +67,7 @@ set pin_groups {
 }
 set pin_layers_vertical {M5 M7}
 set pin_layers_horizontal {M4 M6}
+set pin_length 0.12                      ;# as the slice's
 
 # POWER
 
@@ -99,3 +105,34 @@ set scan_enable_fanout 24
 # PLACEMENT
 
 set place_density 0.60
+
+# PORT BUFFERS
+
+set port_buffer BUFx4f_ASAP7_75t_R
+set unbuffered_ports {core_clk apb_clk scan_clk_a scan_clk_b scan_en test_mode}    ;# clocks and mode pins
+
+# CLOCK TREE
+
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 30                    ;# ps
+# The top's extracted slack came out 10 ps under these estimates' at SS for
+# setup, and 14 ps under at FF for hold.
+set setup_margin 30                      ;# ps
+set hold_margin 25                       ;# ps
+
+# ROUTING ADJUSTMENTS
+
+# At the stock 0.25 the first route overflowed by 37,000 tracks, all of it on
+# the horizontal layers of the ingress and egress strips, while M3, M5 and M7
+# stayed under 20% full. The bus wires there run straight on their tracks, and
+# the router closes the strips with no capacity held back.
+set route_adjustments {M2-M7 0.0}
+
+# FILL
+
+# Each threshold flavour has its own, for the implant next to it.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}

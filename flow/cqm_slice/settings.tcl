@@ -1,13 +1,16 @@
 set thread_count 4
+set route_thread_count 8                 ;# detailed route only
 
 # VIEWS
 
 set macro_lefs [list \
   $kit/lef/fakeram_256x64.lef \
   $kit/lef/fakeregfile_128x64.lef]
-set macro_libs [list \
+# The SRAMs have a typical view only, which the SDC derates at every corner.
+set sram_libs [list \
   $kit/lib/NLDM/fakeram_256x64.lib \
   $kit/lib/NLDM/fakeregfile_128x64.lib]
+set macro_libs [dict create slow $sram_libs typical $sram_libs fast $sram_libs]
 
 # FLOORPLAN
 
@@ -37,6 +40,11 @@ set tap_distance 25
 
 set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4}
+# A via from the level above must fit wholly inside a pin. The router's
+# shortest M5 pins (0.084 um) took no VIA56 on any M6 track, so the top's vias
+# stood out past the slice's edge beside the next pin. At 0.2 um they came too
+# near the slice's own strap ends.
+set pin_length 0.12
 
 # Name, edge, span along the edge (fractions from its start) and ports.
 set pin_groups {
@@ -78,3 +86,29 @@ set scan_enable_fanout 24
 # PLACEMENT
 
 set place_density 0.60
+
+# PORT BUFFERS
+
+set port_buffer BUFx4f_ASAP7_75t_R
+set unbuffered_ports {core_clk scan_clk scan_en test_mode}    ;# clocks and mode pins
+
+# CLOCK TREE
+
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 30                    ;# ps
+set setup_margin 10                      ;# ps
+set hold_margin 15                       ;# ps
+
+# ROUTING ADJUSTMENTS
+
+# The slice's first route has no overflow at the stock 0.25.
+set route_adjustments {M2-M6 0.25}
+
+# FILL
+
+# Each threshold flavour has its own, for the implant next to it.
+set filler_cells {}
+foreach flavour {R L SL} {
+  lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
+}
