@@ -4,8 +4,8 @@ Runs
 
 Each row is one run of the flow on this machine. WNS and TNS are setup at SS
 in the functional mode, with scan flops, OCV and uncertainty, before the clock
-tree. Hold, routing overflow and DRC counts come only after the clock tree and
-routing, which no run has reached yet. Area is the placed standard-cell area
+tree, unless the row says otherwise. Hold, routing overflow and router
+violations come after the clock tree and routing. Area is the placed standard-cell area
 with the SRAMs (and, at the top, the slices) from the detailed placement log.
 
 .. list-table::
@@ -81,3 +81,23 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      -
      -
      - `dual_slice_throughput.rst`
+   * - first route
+     - ``cqm_slice``
+     - final, GDS, views
+     - +36.4
+     - 0
+     - +9.4 ps at FF
+     - 0
+     - 0
+     - 4,759
+     - `first_route.rst`
+   * - first route
+     - ``braintree_cqm``
+     - final, GDS, ECO
+     - +4.8
+     - 0
+     - +13.8 ps at FF
+     - 0
+     - 0
+     - 47,849
+     - `first_route.rst`
