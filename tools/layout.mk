@@ -100,6 +100,17 @@ GDS_BLOCKS_braintree_cqm := build/cqm_slice/final/cqm_slice.gds
 # The kit ships no layout for its SRAMs, which stay black boxes.
 GDS_EMPTY := fake*
 
+# $(1) level, $(2) stage folder with the DEF.
+define merge_gds
+	/usr/bin/time -f "$(1) merge_gds: %e s, %M KB" -o build/$(1)/$(2)/merge_gds.usage \
+	  $(PYTHON_EXE) flow/merge_gds.py --def build/$(1)/$(2)/$(1).def --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_$(1))) \
+	  $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) \
+	  --allow-empty '$(GDS_EMPTY)' --output build/$(1)/$(2)/$(1).gds > build/$(1)/$(2)/merge_gds.log 2>&1 \
+	  || { cat build/$(1)/$(2)/merge_gds.log; exit 1; }
+	@cat build/$(1)/$(2)/merge_gds.usage
+endef
+
 define route_rules
 build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/clock_tree.tcl $(call LAYOUT_SCRIPTS,$(1))
 	$(call layout_stage,$(1),cts,clock_tree)
@@ -115,21 +126,18 @@ build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).spef &
 	$(call layout_stage,$(1),final,finish)
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_BLOCKS_$(1))
-	/usr/bin/time -f "$(1) merge_gds: %e s, %M KB" -o build/$(1)/final/merge_gds.usage \
-	  $(PYTHON_EXE) flow/merge_gds.py --def $$< --tech $(KIT)/KLayout/asap7.lyt \
-	  $(addprefix --lef ,$(GDS_LEFS) $(GDS_LEFS_$(1))) \
-	  $(addprefix --gds ,$(GDS_CELLS) $(GDS_BLOCKS_$(1))) \
-	  --allow-empty '$(GDS_EMPTY)' --output $$@ > build/$(1)/final/merge_gds.log 2>&1 \
-	  || { cat build/$(1)/final/merge_gds.log; exit 1; }
-	@cat build/$(1)/final/merge_gds.usage
+	$(call merge_gds,$(1),final)
 
-build/$(1)/eco/$(1).odb: build/$(1)/final/$(1).odb flow/eco.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/eco/$(1).odb build/$(1)/eco/$(1).def &: build/$(1)/final/$(1).odb flow/eco.tcl $(call LAYOUT_SCRIPTS,$(1))
 	$(call layout_stage,$(1),eco,eco)
+
+build/$(1)/eco/$(1).gds: build/$(1)/eco/$(1).def flow/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_BLOCKS_$(1))
+	$(call merge_gds,$(1),eco)
 
 cts-$(1): build/$(1)/cts/$(1).odb
 route-$(1): build/$(1)/route/$(1).odb
 final-$(1): build/$(1)/final/$(1).gds
-eco-$(1): build/$(1)/eco/$(1).odb
+eco-$(1): build/$(1)/eco/$(1).gds
 
 picture-routed-$(1): build/$(1)/final/$(1).def flow/picture.tcl
 	LEVEL=$(1) STAGE=final IMAGE=doc/img/$(1)_routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
