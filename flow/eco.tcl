@@ -11,13 +11,21 @@ set block [ord::get_db_block]
 
 # PARASITICS
 
-# Sign-off's own extraction where a run has left one (SS and FF files in its
-# parasitics folder), else a fresh one of our own.
+# Sign-off's own extraction where a run on this final layout has left one
+# (SS and FF files in its parasitics folder), else a fresh one of our own.
+# Files older than the layout belong to an earlier one.
 set parasitics_dir build/signoff/$level/parasitics
 if {[info exists ::env(PARASITICS)]} {
   set parasitics_dir $::env(PARASITICS)
 }
-if {[file readable $parasitics_dir/SS.spef] && [file readable $parasitics_dir/FF.spef]} {
+set final_time [file mtime $build_dir/final/$level.odb]
+set current 1
+foreach corner {SS FF} {
+  if {![file readable $parasitics_dir/$corner.spef] || [file mtime $parasitics_dir/$corner.spef] < $final_time} {
+    set current 0
+  }
+}
+if {$current} {
   puts "parasitics from $parasitics_dir"
   read_spef -corner slow $parasitics_dir/SS.spef
   read_spef -corner fast $parasitics_dir/FF.spef

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/braintree_cqm/synth/braintree_cqm.v"
-def = "build/braintree_cqm/final/braintree_cqm.def"
-gds = "build/braintree_cqm/final/braintree_cqm.gds"
+def = "build/braintree_cqm/eco/braintree_cqm.def"
+gds = "build/braintree_cqm/eco/braintree_cqm.gds"
 
 [[mode]]
 name = "func"
