@@ -92,7 +92,6 @@ proc driver_center {net} {
 # Each SRAM gets a buffer of its own, driven from the net above the leaf
 # that stands nearest to its clock pins. The SRAM is then clocked with the
 # registers of that leaf, and its 25 fF pins do not slow their edges.
-set sram_buffers {}
 foreach inst [lsort -unique [lmap item $sram_clocks {[lindex $item 0] getInst}]] {
   set pins {}
   foreach item $sram_clocks {
@@ -126,9 +125,8 @@ foreach inst [lsort -unique [lmap item $sram_clocks {[lindex $item 0] getInst}]]
     $iterm connect $parent
   }
   set load_pins [lmap iterm $pins {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
-  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
-    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock]
-  lappend sram_buffers $buffer
+  insert_buffer -buffer_cell $clock_buffer -load_pins $load_pins \
+    -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock
   puts [format "%s clocked from %s, beside %s" [$inst getName] [$parent getName] [$leaf_buffer getName]]
 }
 

@@ -16,8 +16,8 @@ foreach {layers adjustment} $route_adjustments {
 global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 
 estimate_parasitics -global_routing
-report_wns -max -digits 1
-report_wns -min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # REPAIR
 

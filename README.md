@@ -28,8 +28,8 @@ in [runs/](runs/).
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Setup at SS, slice | slack at least 0 | +36.3 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
-| Hold at FF, slice | slack at least 0 | +9.2 ps (same run) | same |
+| Setup at SS, slice | slack at least 0 | +48.5 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
+| Hold at FF, slice | slack at least 0 | +9.8 ps (same run) | same |
 | Setup at SS, top | slack at least 0 | +4.8 ps in the flow's timing after the ECO, not yet from sign-off | `make eco-braintree_cqm` |
 | Hold at FF, top | slack at least 0 | +13.8 ps in the flow's timing after the ECO | same |
 | Hold across the levels in shift, at FF | slack at least 0 | -92 ps (top to slice, at the clock-tree stage) | `make flat-timing STAGE=cts` |
