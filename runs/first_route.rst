@@ -58,9 +58,24 @@ turned off (``tools/hooks/layout.tcl``), global route ended with no overflow
      - 0
      - 7.1%
 
-The top's figures are the flow's own timing with its extracted parasitics, not
-a sign-off run. The full sign-off run of either level was not made in this
-pass.
+The top's figures in this table are the flow's own timing with its extracted
+parasitics. Part of the sign-off command was then run on the top's ECO
+database (placement, grid, electrical, slack, macros, routing; the clocks
+check had not finished when this was written)::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    FAIL  electrical   fail slew/func/SS: 11 pins over; worst load_slew26054/A 0.3746 ns (at most 0.32), scan_enable_buffer_1/A 0.3626 ns (at most 0.32)
+    PASS  slack        42 of 42 items passed
+    PASS  macros       15 of 15 items passed
+    FAIL  routing      fail rules/Lef58EolKeepOut/M3: 11 ... fail rules/Lef58EolKeepOut/M5: 20
+
+Setup and hold pass in both modes at every corner. The slew misses sit on
+the scan-enable tree and one load buffer. The 31 end-of-line keep-out markers
+lie along the slice row's south and north edges (y = 30.44 and 158.56 um),
+where the top's wires meet the slices' pins; the router's own check found
+none, so the slice abstract's pin-edge obstructions are the first suspect.
+The whole sign-off run of either level was not made in this pass.
 
 Found by the project's own scripts
 ==================================

@@ -30,10 +30,11 @@ in [runs/](runs/).
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
 | Setup at SS, slice | slack at least 0 | +48.5 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
 | Hold at FF, slice | slack at least 0 | +9.8 ps (same run) | same |
-| Setup at SS, top | slack at least 0 | +4.8 ps in the flow's timing after the ECO, not yet from sign-off | `make eco-braintree_cqm` |
-| Hold at FF, top | slack at least 0 | +13.8 ps in the flow's timing after the ECO | same |
+| Setup at SS, top | slack at least 0 | met in both modes (sign-off slack check, 42 of 42 items); +4.8 ps in the flow's timing | `signoff --only slack` on the ECO database |
+| Hold at FF, top | slack at least 0 | met (same run); +13.8 ps in the flow's timing | same |
 | Hold across the levels in shift, at FF | slack at least 0 | -92 ps (top to slice, at the clock-tree stage) | `make flat-timing STAGE=cts` |
-| Router violations | none | 0 at both levels | `make final-LEVEL` |
+| Routing rules | no marker | slice 0; top 0 in the router, 31 end-of-line markers on M3/M5 at the slice edges in sign-off | `signoff --only routing` |
+| Slew | within Liberty and SDC | slice clean; top 11 pins over 0.32 ns on the scan-enable tree | `signoff --only electrical` |
 | SLVT share | at most 35% of cells | slice 0.2%, top 7.1% after routing | `make final-LEVEL` |
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock | `make gpl-LEVEL` |
 | Static IR, functional | 3% at 1.25 times the workload (top 2.0%, slice 0.4%) | not run | |
