@@ -10,22 +10,7 @@ check_scan_enable_tree
 
 # SCAN ENABLE SLEW
 
-# Estimates give the nets of a pin held by case analysis no wire, so the
-# scan_en tree is first seen as it is once extracted, and its upper levels
-# span the die. For one repair of slew and load, scan_en is let free in the
-# functional mode and the tree released. Afterwards the tree, with what the
-# repair added, is dont_touch again.
-unset_case_analysis [get_ports scan_en]
-foreach part [scan_enable_tree] {
-  $part setDoNotTouch 0
-}
-estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-foreach part [scan_enable_tree] {
-  $part setDoNotTouch 1
-}
-check_scan_enable_tree
+repair_scan_enable_slew placement
 
 # SRAM CLOCK PINS
 

@@ -421,6 +421,27 @@ proc check_scan_enable_tree {} {
   puts "scan_en tree: $buffers buffers of the stitch stage and $added added for slew, intact"
 }
 
+# Estimates give the nets of a pin held by case analysis no wire, so the
+# scan_en tree is first seen as it is once extracted, and its upper levels
+# span the die. For a repair of slew and load, scan_en is let free in the
+# functional mode and the tree released. Afterwards the tree, with what the
+# repair added, is dont_touch again. The margin covers the gap between these
+# estimates and sign-off's extraction, where 11 pins of the top's tree still
+# came out up to 17% over the slew limit.
+proc repair_scan_enable_slew {estimate} {
+  unset_case_analysis [get_ports scan_en]
+  foreach part [scan_enable_tree] {
+    $part setDoNotTouch 0
+  }
+  estimate_parasitics -$estimate
+  repair_design -slew_margin 25 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  foreach part [scan_enable_tree] {
+    $part setDoNotTouch 1
+  }
+  check_scan_enable_tree
+}
+
 # PORT BUFFERS
 
 # Every port that switches must meet buffers or inverters alone: an input
@@ -539,8 +560,9 @@ proc report_vt_share {} {
 # Along the north and south edges a strip stays open from M3 to M6, where the
 # top reaches the pins. The writer's own shapes there are grown and merged,
 # and covered the pins, so the strips take the block's own metal instead: a
-# pin's net as more of the pin, all else as obstructions. A pin stops short of
-# the inner obstruction by a line-end spacing, or no wire could end on it.
+# pin's net as more of the pin, all else as obstructions. A pin's shapes are
+# kept whole, since ends cut at the strip's edge break the line-end rules
+# against the next pin's.
 proc write_block_abstract {lef_file} {
   global reserved_layer
   set block [ord::get_db_block]
@@ -549,7 +571,6 @@ proc write_block_abstract {lef_file} {
   set width [$die xMax]
   set height [$die yMax]
   set strip [expr {round(0.3 * $dbu)}]
-  set pin_reach [expr {round(0.2 * $dbu)}]
   set open_layers {M3 M4 M5 M6 V3 V4 V5}
 
   set band_y0 $height
@@ -596,10 +617,13 @@ proc write_block_abstract {lef_file} {
       if {$layer ni $open_layers} {
         continue
       }
-      set reach [expr {[llength $pins] > 0 ? $pin_reach : $strip}]
-      foreach {strip_y0 strip_y1} [list 0 $reach [expr {$height - $reach}] $height] {
+      foreach {strip_y0 strip_y1} [list 0 $strip [expr {$height - $strip}] $height] {
         if {$y1 <= $strip_y0 || $y0 >= $strip_y1} {
           continue
+        }
+        if {[llength $pins] > 0} {
+          set strip_y0 $y0
+          set strip_y1 $y1
         }
         set rect [format "        RECT %.3f %.3f %.3f %.3f ;" [expr {double($x0) / $dbu}] [expr {double(max($y0, $strip_y0)) / $dbu}] \
           [expr {double($x1) / $dbu}] [expr {double(min($y1, $strip_y1)) / $dbu}]]

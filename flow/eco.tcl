@@ -45,7 +45,7 @@ proc violations {} {
 set before [violations]
 puts "before: $before"
 dict with before {
-  set failing [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+  set failing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew > 0 || $capacitance > 0}]
 }
 
 # REPAIR
@@ -81,8 +81,8 @@ if {$failing} {
   remove_fillers
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
   buffer_bare_ports
 
   foreach inst [$block getInsts] {
@@ -136,6 +136,10 @@ if {$failing} {
 check_placement -verbose
 check_supplies
 check_scan_enable_tree
+set bare [bare_ports]
+if {[llength $bare] > 0} {
+  error "ports without a buffer: [lmap bterm $bare {$bterm getName}]"
+}
 utl::teeStringBegin
 detailed_route -check_only -output_drc $eco_dir/check_drc.rpt
 set messages [utl::teeStringEnd]
@@ -144,6 +148,7 @@ if {![regexp {Number of violations = (\d+)} $messages -> drc_count] || $drc_coun
 }
 
 save_stage eco
+write_verilog $eco_dir/$level.v
 
 if {$failing} {
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules

@@ -23,6 +23,7 @@ report_worst_slack -min -digits 1
 
 # Each repair is legalized and its nets routed again before the next.
 repair_design
+repair_scan_enable_slew global_routing
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

@@ -116,8 +116,8 @@ set unbuffered_ports {core_clk apb_clk scan_clk_a scan_clk_b scan_en test_mode} 
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30                    ;# ps
-# The top's extracted slack came out 10 ps under these estimates' at SS for
-# setup, and 14 ps under at FF for hold.
+# Hold at FF came out 14 ps under its global-route estimate once extracted,
+# and with 10 ps margins the first routed top missed setup at SS by 10 ps.
 set setup_margin 30                      ;# ps
 set hold_margin 25                       ;# ps
 
@@ -136,3 +136,9 @@ set filler_cells {}
 foreach flavour {R L SL} {
   lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
+
+# ECO
+
+# Sign-off's extraction read the top's setup 4.5 ps worse than ours.
+set eco_setup_margin 10                  ;# ps
+set eco_hold_margin 5                    ;# ps

@@ -112,3 +112,8 @@ set filler_cells {}
 foreach flavour {R L SL} {
   lappend filler_cells FILLERxp5_ASAP7_75t_$flavour FILLER_ASAP7_75t_$flavour
 }
+
+# ECO
+
+set eco_setup_margin 10                  ;# ps, as the top's
+set eco_hold_margin 5                    ;# ps
