@@ -92,3 +92,22 @@ Found by the project's own scripts
   only.
 
 Both are open and are the next work on the layout.
+
+Second pass
+===========
+
+Two fixes followed. The abstract writer's grown shapes had covered the
+slice's pins, so the abstract now carries the block's real metal within
+0.3 um of the north and south edges, which removed the line-end markers at
+the slice edges. The estimates gave the case-held scan-enable net no wire,
+so the clock tree and global route stages now repair that tree once. The
+second partial run passed all seven checks at both levels::
+
+    braintree_cqm: setup_slack_ns=0.019848 hold_slack_ns=0.016857 (7 passed)
+    cqm_slice:     setup +49.5 ps, hold +11.2 ps (7 passed)
+
+Hold buffers are many (4,292 in the slice, 15,282 at the top), mostly on
+port paths with a zero minimum input delay and on SRAM pins. The slice's
+timing views come from the functional constraints only, so the top's shift
+paths into the slices are not timed at the top. DRC, LVS, IR and the whole
+sign-off run were not made.

@@ -14,11 +14,11 @@ registers and three SRAMs).
 **Status: not signed off.** Both levels are synthesized, scan-stitched,
 placed, clock-tree built and routed on the designed floorplan to a final
 database and GDS with no router violation, and the RTL is not frozen yet. The
-slice passes the sign-off command's placement, grid, macro, electrical,
-slack, routing and clock checks; no whole sign-off run of either level has
+slice and the top each pass the sign-off command's placement, grid, macro,
+electrical, slack, routing and clock checks; no whole sign-off run of either level has
 been made. The project's own scripts show two open faults: hold between the
 levels in shift, and IR drop in shift. The figures below come from commit
-61d3b76 (the RTL, constraints and flow as run); the runs that made them are named in the table and recorded
+773b11e (the RTL, constraints and flow as run); the runs that made them are named in the table and recorded
 in [runs/](runs/).
 
 ## Targets and results
@@ -28,13 +28,13 @@ in [runs/](runs/).
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Setup at SS, slice | slack at least 0 | +48.5 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
-| Hold at FF, slice | slack at least 0 | +9.8 ps (same run) | same |
-| Setup at SS, top | slack at least 0 | met in both modes (sign-off slack check, 42 of 42 items); +4.8 ps in the flow's timing | `signoff --only slack` on the ECO database |
-| Hold at FF, top | slack at least 0 | met (same run); +13.8 ps in the flow's timing | same |
+| Setup at SS, slice | slack at least 0 | +49.5 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
+| Hold at FF, slice | slack at least 0 | +11.2 ps (same run) | same |
+| Setup at SS, top | slack at least 0 | +19.8 ps (sign-off slack check, both modes, against the slice's views) | `signoff --only slack` on the routed top |
+| Hold at FF, top | slack at least 0 | +16.9 ps (same run) | same |
 | Hold across the levels in shift, at FF | slack at least 0 | -92 ps (top to slice, at the clock-tree stage) | `make flat-timing STAGE=cts` |
-| Routing rules | no marker | slice 0; top 0 in the router, 31 end-of-line markers on M3/M5 at the slice edges in sign-off | `signoff --only routing` |
-| Slew | within Liberty and SDC | slice clean; top 11 pins over 0.32 ns on the scan-enable tree | `signoff --only electrical` |
+| Routing rules | no marker | 0 at both levels | `signoff --only routing` |
+| Slew, capacitance, port buffers | within Liberty and SDC | clean at both levels | `signoff --only electrical` |
 | SLVT share | at most 35% of cells | slice 0.2%, top 7.1% after routing | `make final-LEVEL` |
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock | `make gpl-LEVEL` |
 | Static IR, functional | 3% at 1.25 times the workload (top 2.0%, slice 0.4%) | not run | |
