@@ -9,6 +9,25 @@ SIGNOFF_JOBS ?= 12
 
 all: test
 
+# CONTENT STAMPS
+# A stage is redone when the content of its source inputs changes, not their
+# dates, which a checkout rewrites. $(call content_stamp,NAME,FILES) defines
+# build/stamps/NAME.md5, which holds the files' checksums and is rewritten only
+# when one of them differs; a stage lists $(call stamp,NAME) in place of the
+# files. A missing file stops the build.
+STAMP_DIR := build/stamps
+define content_stamp
+$(STAMP_DIR)/$(1).md5: stamp-force
+	@mkdir -p $(STAMP_DIR)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+stamp = $(STAMP_DIR)/$(1).md5
+
+stamp-force:
+
+.PHONY: stamp-force
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -20,8 +39,8 @@ test: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 ci-function:
 	signoff lock
-	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/cqm_slice
-	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff_ci/braintree_cqm
+	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/cqm_slice
+	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/braintree_cqm
 
 ci-flow: gpl-cqm_slice
 
@@ -39,15 +58,32 @@ ci-floorplan: gpl-cqm_slice
 # Both levels from the RTL to GDS, the sign-off command on each, then the
 # project's own checks on the final netlists. Every step runs, and the target
 # fails at the end if any step failed.
+# SIGNOFF_ARGS passes more options to the sign-off command (--record).
+SIGNOFF_ARGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) final-cqm_slice views-cqm_slice eco-cqm_slice || status=1; \
 	$(MAKE) final-braintree_cqm eco-braintree_cqm || status=1; \
-	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check-bump-sources || status=1; \
+	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	exit $$status
+
+# The top's bump feed points for sign-off IR follow its grid: the committed
+# file must be what the generator makes from the final layout.
+bump-sources: build/braintree_cqm/eco/braintree_cqm.def scripts/bump_sources
+	scripts/bump_sources $< signoff/braintree_cqm.bumps.toml
+
+check-bump-sources: build/braintree_cqm/eco/braintree_cqm.def scripts/bump_sources
+	@mkdir -p build/bumps
+	scripts/bump_sources $< build/bumps/braintree_cqm.bumps.toml
+	diff signoff/braintree_cqm.bumps.toml build/bumps/braintree_cqm.bumps.toml \
+	  || { echo "signoff/braintree_cqm.bumps.toml does not match the grid: make bump-sources"; exit 1; }
+
+.PHONY: bump-sources check-bump-sources
 
 clean:
 	rm -rf build/*
