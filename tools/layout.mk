@@ -34,21 +34,37 @@ endef
 
 LAYOUT_SCRIPTS = flow/common.tcl flow/$(1)/settings.tcl
 
+# The slice's timing views carry both modes' arcs.
+SLICE_VIEWS_SDC := constraints/cqm_slice_views.sdc
+SLICE_VIEWS_SDC_FILES := $(SLICE_VIEWS_SDC) constraints/cqm_slice_ports.sdc constraints/common_ports.sdc \
+  constraints/common_derates.sdc
+
+# A stage's own scripts and settings, as a content stamp (see the Makefile):
+# $(call layout_inputs,LEVEL,SCRIPT). The floorplan also reads the level's
+# floorplan and grid and every SDC.
+LAYOUT_STAGE_SCRIPTS := floorplan scan_swap global_place scan_stitch detail_place abstract \
+  clock_tree global_route detail_route finish eco views
+layout_stage_files = flow/$(2).tcl $(call LAYOUT_SCRIPTS,$(1)) \
+  $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl flow/$(1)/power.tcl $(wildcard constraints/*.sdc)) \
+  $(if $(filter views,$(2)),$(SLICE_VIEWS_SDC_FILES))
+$(foreach level,$(LAYOUT_LEVELS),$(foreach script,$(LAYOUT_STAGE_SCRIPTS),\
+  $(eval $(call content_stamp,layout-$(level)-$(script),$(call layout_stage_files,$(level),$(script))))))
+layout_inputs = $(call stamp,layout-$(1)-$(2))
+
 define layout_rules
-build/$(1)/floorplan/$(1).odb: flow/floorplan.tcl $(call LAYOUT_SCRIPTS,$(1)) \
-    flow/$(1)/floorplan.tcl flow/$(1)/power.tcl $(LAYOUT_NETLIST_$(1)) $(LAYOUT_SDC_$(1)) $(LAYOUT_VIEWS_$(1))
+build/$(1)/floorplan/$(1).odb: $(call layout_inputs,$(1),floorplan) $(LAYOUT_NETLIST_$(1)) $(LAYOUT_VIEWS_$(1))
 	$(call layout_stage,$(1),floorplan,floorplan)
 
-build/$(1)/scan/$(1).odb: build/$(1)/floorplan/$(1).odb flow/scan_swap.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/scan/$(1).odb: build/$(1)/floorplan/$(1).odb $(call layout_inputs,$(1),scan_swap)
 	$(call layout_stage,$(1),scan,scan_swap)
 
-build/$(1)/global_place/$(1).odb: build/$(1)/scan/$(1).odb flow/global_place.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/global_place/$(1).odb: build/$(1)/scan/$(1).odb $(call layout_inputs,$(1),global_place)
 	$(call layout_stage,$(1),global_place,global_place)
 
-build/$(1)/gpl/$(1).odb: build/$(1)/global_place/$(1).odb flow/scan_stitch.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/gpl/$(1).odb: build/$(1)/global_place/$(1).odb $(call layout_inputs,$(1),scan_stitch)
 	$(call layout_stage,$(1),gpl,scan_stitch)
 
-build/$(1)/place/$(1).odb: build/$(1)/gpl/$(1).odb flow/detail_place.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/place/$(1).odb: build/$(1)/gpl/$(1).odb $(call layout_inputs,$(1),detail_place)
 	$(call layout_stage,$(1),place,detail_place)
 
 floorplan-$(1): build/$(1)/floorplan/$(1).odb
@@ -67,23 +83,26 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # The slice's abstract and timing model come from its placed database.
-build/cqm_slice/place/cqm_slice.lef build/cqm_slice/place/cqm_slice_ss.lib &: build/cqm_slice/place/cqm_slice.odb flow/abstract.tcl $(call LAYOUT_SCRIPTS,cqm_slice)
+build/cqm_slice/place/cqm_slice.lef build/cqm_slice/place/cqm_slice_ss.lib &: build/cqm_slice/place/cqm_slice.odb $(call layout_inputs,cqm_slice,abstract)
 	$(call layout_stage,cqm_slice,place,abstract)
 
 place-cqm_slice: build/cqm_slice/place/cqm_slice.lef
 
-# The check must fail on a stitched slice with its first SRAM mirrored and
-# wr_valid moved to the south edge.
+# The check must fail on a stitched slice with its first SRAM mirrored,
+# wr_valid moved to the south edge and the reserved band cut to a third of
+# the slice's height, where the straps leave too few tracks free.
 check-floorplan-fault: build/cqm_slice/gpl/cqm_slice.odb scripts/check_floorplan.tcl
 	@mkdir -p build/cqm_slice/fault
 	awk '/^    - .* fake[a-z0-9_]* \+ FIXED/ && !done {sub(/\) N ;/, ") FN ;"); done = 1} {print}' \
 	  build/cqm_slice/gpl/cqm_slice.def | \
-	  awk '/^    - wr_valid \+ NET/ {pin = 1} pin && /PLACED/ {sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 20000 0 )"); pin = 0} {print}' \
+	  awk '/^    - wr_valid \+ NET/ {pin = 1} pin && /PLACED/ {sub(/PLACED \( [0-9]+ [0-9]+ \)/, "PLACED ( 20000 0 )"); pin = 0} {print}' | \
+	  awk '/^    - LAYER M6 RECT/ {sub(/RECT \( 0 [0-9]+ \)/, "RECT ( 0 85760 )")} {print}' \
 	  > build/cqm_slice/fault/cqm_slice.def
 	if LEVEL=cqm_slice STAGE=gpl DEF=build/cqm_slice/fault/cqm_slice.def $(OPENROAD) scripts/check_floorplan.tcl \
 	    > build/cqm_slice/fault/check.log 2>&1; then \
 	  echo "check_floorplan passed a faulty layout"; exit 1; fi
 	grep -E '^FAIL' build/cqm_slice/fault/check.log
+	grep -q -E '^FAIL reserved-band' build/cqm_slice/fault/check.log
 
 .PHONY: check-floorplan-fault
 
@@ -112,23 +131,23 @@ define merge_gds
 endef
 
 define route_rules
-build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/clock_tree.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb $(call layout_inputs,$(1),clock_tree)
 	$(call layout_stage,$(1),cts,clock_tree)
 
-build/$(1)/groute/$(1).odb: build/$(1)/cts/$(1).odb flow/global_route.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/groute/$(1).odb: build/$(1)/cts/$(1).odb $(call layout_inputs,$(1),global_route)
 	$(call layout_stage,$(1),groute,global_route)
 
-build/$(1)/route/$(1).odb: build/$(1)/groute/$(1).odb flow/detail_route.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/route/$(1).odb: build/$(1)/groute/$(1).odb $(call layout_inputs,$(1),detail_route)
 	$(call layout_stage,$(1),route,detail_route)
 
 build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).spef &: \
-    build/$(1)/route/$(1).odb flow/finish.tcl $(call LAYOUT_SCRIPTS,$(1))
+    build/$(1)/route/$(1).odb $(call layout_inputs,$(1),finish)
 	$(call layout_stage,$(1),final,finish)
 
 build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def flow/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_BLOCKS_$(1))
 	$(call merge_gds,$(1),final)
 
-build/$(1)/eco/$(1).odb build/$(1)/eco/$(1).def &: build/$(1)/final/$(1).odb flow/eco.tcl $(call LAYOUT_SCRIPTS,$(1))
+build/$(1)/eco/$(1).odb build/$(1)/eco/$(1).def &: build/$(1)/final/$(1).odb $(call layout_inputs,$(1),eco)
 	$(call layout_stage,$(1),eco,eco)
 
 build/$(1)/eco/$(1).gds: build/$(1)/eco/$(1).def flow/merge_gds.py $(GDS_LEFS_$(1)) $(GDS_BLOCKS_$(1))
@@ -150,12 +169,13 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
 # SLICE VIEWS
 
 # Each corner's timing model in a session of its own; the abstract comes with
-# the slow one.
+# the slow one. The models carry both modes' arcs (constraints/cqm_slice_views.sdc).
+
 define slice_view
 $(SLICE_VIEWS)/cqm_slice_$(1).lib: build/cqm_slice/final/cqm_slice.odb build/cqm_slice/final/cqm_slice.spef \
-    flow/views.tcl $(call LAYOUT_SCRIPTS,cqm_slice)
+    $(call layout_inputs,cqm_slice,views)
 	@mkdir -p $(SLICE_VIEWS)
-	LEVEL=cqm_slice CORNER=$(1) SDC=$(LAYOUT_SDC_cqm_slice) \
+	LEVEL=cqm_slice CORNER=$(1) SDC=$(SLICE_VIEWS_SDC) \
 	  /usr/bin/time -f "cqm_slice views $(1): %e s, %M KB" -o $(SLICE_VIEWS)/views_$(1).usage \
 	  $(LAYPNR) -log $(SLICE_VIEWS)/views_$(1).log flow/views.tcl
 	@cat $(SLICE_VIEWS)/views_$(1).usage

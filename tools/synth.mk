@@ -19,8 +19,10 @@ EQCHECK_NETLIST_braintree_cqm ?= build/braintree_cqm/synth/braintree_cqm.v
 EQCHECK_CLOCKS_cqm_slice := core_clk scan_clk
 EQCHECK_CLOCKS_braintree_cqm := core_clk apb_clk scan_clk_a scan_clk_b
 
+$(eval $(call content_stamp,synth,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) scripts/cell_count))
+
 define synth_rules
-build/$(1)/synth/$(1).v: tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) scripts/cell_count
+build/$(1)/synth/$(1).v: $(call stamp,synth)
 	rm -rf build/$(1)/synth
 	mkdir -p build/$(1)/synth
 	SLICE_LIB=$$(SLICE_LIB) gatesyn tools/synth.tcl $(1) build/$(1)/synth $$(SYNTH_PARAMETERS_$(1)) \
