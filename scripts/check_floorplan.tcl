@@ -563,33 +563,70 @@ section routing-layers {
   result supply-layers [expr {$high_wires == 0}] "$high_wires special wires above their limit (power up to $top_supply_layer, signals up to $top_layer)"
 }
 
-# The slice leaves M6 over its north third to the top's buses.
+# The slice leaves a third of its M6 tracks, along its north edge, to the
+# top's buses: an obstruction on M6 spans the die's width up to its north edge,
+# and the tracks inside it that no supply strap takes (within spacing of a
+# track's wire) are at least a third of the M6 tracks over the core.
 if {[info exists reserved_layer]} {
   section reserved-band {
     set core [$block getCoreArea]
-    set band_y0 [expr {[$core yMax] - [$core dy] / 3.0}]
-    set covered 0
+    set die [$block getDieArea]
+    set band_y0 ""
     foreach obstruction [$block getObstructions] {
       set box [$obstruction getBBox]
-      if {[[$box getTechLayer] getName] eq $reserved_layer && [$box yMin] <= $band_y0 &&
-          [$box yMax] >= [$core yMax] && [$box xMin] <= [$core xMin] && [$box xMax] >= [$core xMax]} {
-        set covered 1
+      if {[[$box getTechLayer] getName] eq $reserved_layer && [$box yMax] >= [$core yMax] &&
+          [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]} {
+        if {$band_y0 eq "" || [$box yMin] < $band_y0} {
+          set band_y0 [$box yMin]
+        }
       }
     }
-    set straps 0
+    set layer [[[ord::get_db] getTech] findLayer $reserved_layer]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+      error "no $reserved_layer tracks"
+    }
+    set half_wire [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set straps {}
     foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
       foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
-          set layer [$wire getTechLayer]
-          if {$layer ne "NULL" && [$layer getName] eq $reserved_layer && [$wire yMax] > $band_y0} {
-            incr straps
+          if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+            lappend straps [list [$wire yMin] [$wire yMax]]
           }
         }
       }
     }
-    result reserved-band [expr {$covered && $straps == 0}] \
-      [format "%s blocked above %.2f um: %s, %d supply shapes inside" $reserved_layer [microns $band_y0] \
-        [expr {$covered ? "yes" : "no"}] $straps]
+    set total 0
+    set free 0
+    foreach y [$grid getGridY] {
+      if {$y - $half_wire < [$core yMin] || $y + $half_wire > [$core yMax]} {
+        continue
+      }
+      incr total
+      if {$band_y0 eq "" || $y - $half_wire < $band_y0} {
+        continue
+      }
+      set taken 0
+      foreach strap $straps {
+        lassign $strap y0 y1
+        if {$y + $half_wire + $spacing > $y0 && $y - $half_wire - $spacing < $y1} {
+          set taken 1
+          break
+        }
+      }
+      if {!$taken} {
+        incr free
+      }
+    }
+    set needed [expr {int(ceil($total / 3.0))}]
+    result reserved-band [expr {$band_y0 ne "" && $free >= $needed}] \
+      [format "%s blocked from %s: %d of %d tracks free of straps, %d needed" $reserved_layer \
+        [expr {$band_y0 eq "" ? "nowhere" : [format "%.2f um" [microns $band_y0]]}] $free $total $needed]
   }
 }
 

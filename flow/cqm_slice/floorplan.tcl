@@ -77,10 +77,19 @@ foreach inst $stack {
 
 # RESERVED BAND
 
-# The slice keeps off M6 over its north third, so the abstract leaves those
-# tracks to the top's write buses.
-set band_y0 [snap_down [expr {$core_y1 - $reserved_fraction * $core_height}] 0.064]
-create_obstruction -layer $reserved_layer -region [list 0 $band_y0 $die_width $die_height]
+# The slice keeps its signals off M6 over its north part, so the abstract
+# leaves those tracks to the top's write buses. The supply straps run on
+# through the band, on the grid that the top's own M6 straps keep over the
+# slice, and feed the north part from the top's M7. Each strap takes the
+# tracks within spacing of it, so the band is made tall enough that the
+# tracks left free are the reserved share of the slice's M6 tracks. The
+# obstruction follows the grid (power.tcl), which it would otherwise stop.
+set blocked_per_strap [expr {$m6_width + 2 * $m6_min_spacing + $m6_track_width}]
+set free_share [expr {1.0 - 2 * $blocked_per_strap / $m6_pitch}]
+set band_height [expr {$reserved_share * $core_height / $free_share}]
+set band_y0 [snap_down [expr {$core_y1 - $band_height}] $m6_track_pitch]
+puts [format "reserved band: %.3f um from %.3f um, %.1f%% of its tracks free of straps" \
+  [expr {$core_y1 - $band_y0}] $band_y0 [expr {100 * $free_share}]]
 
 # ROWS AND TAPS
 

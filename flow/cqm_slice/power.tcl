@@ -6,8 +6,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # STANDARD CELL GRID
 
 # The grid ends on M6, whose straps become the block pins that the top's M7
-# straps land on. They stop below the reserved band, whose obstruction the
-# grid generator keeps clear.
+# straps land on. They run through the reserved band as well, where the top
+# keeps its own M6 straps on the same grid.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -25,3 +25,8 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# RESERVED BAND
+
+# Drawn once the grid stands, so that only signals keep off it.
+create_obstruction -layer $reserved_layer -region [list 0 $band_y0 $die_width $die_height]

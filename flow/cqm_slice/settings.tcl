@@ -29,9 +29,13 @@ set macro_stack {fakeregfile_128x64 fakeram_256x64 fakeregfile_128x64}
 set macro_orientations {* R0}
 set max_channel 12.0
 
-# North third of the slice, kept free of M6 for the top's buses.
+# A third of the slice's M6 tracks, along its north edge, kept free for the
+# top's buses.
 set reserved_layer M6
-set reserved_fraction [expr {1.0 / 3.0}]
+set reserved_share [expr {1.0 / 3.0}]
+set m6_track_pitch 0.064
+set m6_track_width 0.032
+set m6_min_spacing 0.040
 
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -57,10 +61,13 @@ set pin_groups {
 
 # POWER
 
+# M5 straps every 2.16 um: at 4.32 the rails beside the SRAMs, fed from one
+# side past the halo, dropped 0.53% (VDD) and 0.62% (VSS) in the sign-off IR
+# run against the slice's 0.4%; at 2.16 the drop was 0.31%.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 4.32
+set m5_pitch 2.16
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 4.32
