@@ -142,3 +142,10 @@ foreach flavour {R L SL} {
 # Sign-off's extraction read the top's setup 4.5 ps worse than ours.
 set eco_setup_margin 10                  ;# ps
 set eco_hold_margin 5                    ;# ps
+
+# CONSTRAINTS
+
+# The slices' views carry the arcs of both clock pins, and each mode holds
+# one of them still (the slice's mux selects by test_mode, which a view cannot
+# know): their pins may show as unconstrained endpoints.
+set held_clock_endpoints {u_slice0/* u_slice1/* u_slice2/* u_slice3/*}
