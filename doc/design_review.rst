@@ -243,20 +243,19 @@ reviewed in the same way. Every fix is now in the plan and the design.
      - ``workload`` run (``dual_slice_events_per_kcycle``)
    * - DR-28
      - In shift, the slices on clock A were clocked 156 ps (FF) to 285 ps
-       (SS) after the top's registers. The slices' timing views, written in
-       the functional mode alone, had no arcs for ``scan_clk``, so the tree
-       builder balanced the slices' shift clock pins against the top's
-       registers without the slices' own insertion delay. Flat timing of the
-       routed levels failed hold on 3,817 endpoints from the top into slices 0
-       and 2 (worst -78.2 ps at FF, -98.5 ps at SS), chain heads included. The
-       top's sign-off could not see it, as the views had no shift arcs.
+       (SS) after the top's registers. The slices' timing views have no arcs
+       on ``scan_clk``, so the tree builder balanced the slices' shift clock
+       pins as if they were registers, and the slices' own insertion delay
+       came on top. Flat timing of the routed levels failed hold on 3,817
+       endpoints from the top into slices 0 and 2 (worst -78.2 ps at FF,
+       -98.5 ps at SS), chain heads included.
      - serious
-     - The slices' views carry both modes' arcs (both clocks defined,
-       ``test_mode`` and ``scan_en`` free), so the top's tree allows for the
-       slices' insertion delay at either clock pin, and the top times its
-       shift paths into every slice. A view cannot know that the slice's clock
-       mux selects one pin by ``test_mode``: in each mode the arcs of the pin
-       whose port is held are unclocked, which the sign-off command's
-       ``constrained`` check counts (pending, with flat timing standing in).
-     - flat timing of the final netlists (``make flat-timing``), top
-       sign-off ``slack`` in shift
+     - After the tree is built, the top's flow gives each of those pins, at
+       SS, the offset from the shift clock's mean register arrival that the
+       slice's ``core_clk`` pin has from the core clock's in the functional
+       mode: the pin moves to the latest tap of its branch that is early
+       enough, and is delayed by buffers if it comes too early. The views
+       stay functional: with both clocks in them the tree builder balanced
+       shift by itself, but the top then missed functional setup by 31.7 ps,
+       and each mode left the other clock pin's arcs unclocked.
+     - flat timing of the final netlists (``make flat-timing``)

@@ -31,6 +31,142 @@ foreach inst [macro_instances] {
 }
 puts "SRAM clock pins off the tree: [llength $sram_clocks]"
 
+# Arrival at a pin of the given clock's rising edge, midway between early and
+# late, in a scene.
+proc pin_arrival {scene pin clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $pin]}
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no arrival of $clock at $pin in $scene"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc iterm_of {pin} {
+  lassign [split $pin /] inst_name mterm_name
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name"
+  }
+  return [$inst findITerm $mterm_name]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Removes the buffers that drove only what was disconnected, up the branch.
+proc remove_dead_branch {net} {
+  while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input_net [[$inst findITerm A] getNet]
+    puts "  removed [$inst getName]"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+  }
+}
+
+# shift_clock_pins: {pin twin shift_clock core_clock} lists.
+proc balance_shift_clock_pins {pins} {
+  global clock_buffer shift_balance_tolerance dbu
+  foreach {pin twin shift_clock core_clock} $pins {
+    set_mode func
+    set core_mean [mean_clock_arrival $core_clock slow]
+    set twin_at [pin_arrival slow $twin $core_clock]
+    set_mode shift
+    set shift_mean [mean_clock_arrival $shift_clock shift_slow]
+    set target [expr {$twin_at - $core_mean + $shift_mean}]
+    set now [pin_arrival shift_slow $pin $shift_clock]
+    puts [format "%s: %s at %.1f ps, %.1f from its mean; %s at %.1f ps, target %.1f" $pin \
+      $core_clock $twin_at [expr {$twin_at - $core_mean}] $shift_clock $now $target]
+    set iterm [iterm_of $pin]
+    lassign [list [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2.0 / $dbu}] \
+      [expr {([[$iterm getBBox] yMin] + [[$iterm getBBox] yMax]) / 2.0 / $dbu}]] x y
+    if {$now > $target + $shift_balance_tolerance} {
+      # The branch's taps from the pin up to the root, with their arrivals.
+      set taps {}
+      set net [$iterm getNet]
+      while {1} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+          break
+        }
+        set input [$inst findITerm A]
+        set input_net [$input getNet]
+        lappend taps [list $input_net [pin_arrival shift_slow [$inst getName]/A $shift_clock]]
+        set net $input_net
+      }
+      # From the latest tap that leaves room for a buffer near the pin, up
+      # towards the root until the pin is no longer late.
+      set old_net [$iterm getNet]
+      set buffer ""
+      foreach tap $taps {
+        lassign $tap tap_net tap_at
+        if {$tap_at + 2 * $shift_balance_tolerance > $target} {
+          continue
+        }
+        if {$buffer eq ""} {
+          $iterm disconnect
+          $iterm connect $tap_net
+          insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name shift_clock_buffer -net_name shift_clock
+          foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+              set buffer [$candidate getInst]
+            }
+          }
+        } else {
+          set input [$buffer findITerm A]
+          $input disconnect
+          $input connect $tap_net
+        }
+        estimate_parasitics -placement
+        set now [pin_arrival shift_slow $pin $shift_clock]
+        puts [format "  from %s (%.1f ps): %.1f ps" [$tap_net getName] $tap_at $now]
+        if {$now <= $target + $shift_balance_tolerance} {
+          break
+        }
+      }
+      if {$buffer eq ""} {
+        error "$pin: no tap of its branch arrives before [format %.1f $target] ps"
+      }
+      remove_dead_branch $old_net
+      estimate_parasitics -placement
+      set now [pin_arrival shift_slow $pin $shift_clock]
+    }
+    set added 0
+    while {$now < $target - $shift_balance_tolerance} {
+      if {[incr added] > 20} {
+        error "$pin: still at $now ps after 20 delay buffers, target $target"
+      }
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+        -buffer_name shift_delay_buffer -net_name shift_delay
+      estimate_parasitics -placement
+      set now [pin_arrival shift_slow $pin $shift_clock]
+      puts [format "  delayed: %.1f ps" $now]
+    }
+    puts [format "%s: %.1f ps, %.1f from the target" $pin $now [expr {$now - $target}]]
+  }
+}
+
 # TREE
 
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer \
@@ -122,6 +258,20 @@ foreach inst [lsort -unique [lmap item $sram_clocks {[lindex $item 0] getInst}]]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# SHIFT CLOCK PINS
+
+# A block's view has no arcs on its shift clock pin, so the tree builder
+# balances that pin as a register and the block's own insertion comes on top.
+# Each pin named in shift_clock_pins is given, at SS, the same offset from its
+# shift clock's mean register arrival as its functional twin pin has from the
+# core clock's: it is moved to the latest tap of its branch that is early
+# enough, and then delayed one buffer at a time.
+if {[info exists shift_clock_pins]} {
+  balance_shift_clock_pins $shift_clock_pins
+  estimate_parasitics -placement
+}
+
 report_clock_skew
 report_clock_latency
 

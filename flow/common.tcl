@@ -69,6 +69,16 @@ proc read_timing_views {} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
 }
 
+# The project's checks name the routed, signed-off database "final"; each
+# level's settings say which stage folder holds it.
+proc checked_stage {stage} {
+  global signoff_stage
+  if {$stage eq "final" && [info exists signoff_stage]} {
+    return $signoff_stage
+  }
+  return $stage
+}
+
 proc require_file {path} {
   if {![file readable $path]} {
     error "missing input $path"

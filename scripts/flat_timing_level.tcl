@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set stage $::env(STAGE)
+set stage [checked_stage $::env(STAGE)]
 set out_dir $::env(OUT_DIR)
 set def_file build/$level/$stage/$level.def
 foreach path [list $def_file {*}$macro_lefs] {
@@ -20,8 +20,8 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out_dir/$level.v
 # PARASITICS
 # A routed stage brings its own extraction. Earlier stages are estimated from
 # the placement with the flow's wire settings.
-if {$stage eq "final"} {
-  set spef_file build/$level/final/$level.spef
+if {$stage in {final eco}} {
+  set spef_file build/$level/$stage/$level.spef
   require_file $spef_file
   file copy -force $spef_file $out_dir/$level.spef
 } else {

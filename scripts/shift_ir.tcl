@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-set stage $::env(STAGE)
+set stage [checked_stage $::env(STAGE)]
 set work $::env(WORK)
 set out_dir $work/$level
 set windows {A B}
@@ -14,8 +14,8 @@ set inputs [list $def_file $sdc_file {*}$macro_lefs]
 foreach window $windows {
   lappend inputs $work/window_$window.vcd
 }
-if {$stage eq "final"} {
-  lappend inputs build/$level/final/$level.spef
+if {$stage in {final eco}} {
+  lappend inputs build/$level/$stage/$level.spef
 }
 if {$level eq "braintree_cqm"} {
   lappend inputs $::env(SLICE_POWER)
@@ -33,8 +33,8 @@ read_def $def_file
 set ::clock_tree_built [expr {$stage ni {floorplan scan global_place gpl place}}]
 read_constraints $sdc_file
 set_wire_layers
-if {$stage eq "final"} {
-  read_spef build/$level/final/$level.spef
+if {$stage in {final eco}} {
+  read_spef build/$level/$stage/$level.spef
 } else {
   estimate_parasitics -placement
 }

@@ -2,6 +2,10 @@ set level $::env(LEVEL)
 set stage $::env(STAGE)
 set kit $::env(FLOW_HOME)/platforms/asap7
 source flow/$level/settings.tcl
+# "final" is the level's signed-off database (its settings' signoff_stage).
+if {$stage eq "final" && [info exists signoff_stage]} {
+  set stage $signoff_stage
+}
 
 set def build/$level/$stage/$level.def
 foreach path [list $def {*}$macro_lefs] {

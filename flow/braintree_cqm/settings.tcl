@@ -145,7 +145,23 @@ set eco_hold_margin 5                    ;# ps
 
 # CONSTRAINTS
 
-# The slices' views carry the arcs of both clock pins, and each mode holds
-# one of them still (the slice's mux selects by test_mode, which a view cannot
-# know): their pins may show as unconstrained endpoints.
+# The slices' views carry the arcs of their core clock pin, which the shift
+# mode holds still (the slice's mux selects scan_clk then, which a view cannot
+# know): their pins may show as unconstrained endpoints there.
 set held_clock_endpoints {u_slice0/* u_slice1/* u_slice2/* u_slice3/*}
+
+# SHIFT CLOCK BALANCE
+
+# The slices on clock A shift with the top's registers: each one's scan_clk
+# pin gets the offset that its core_clk pin has in the functional mode (pin,
+# twin, shift clock, core clock). Slices 1 and 3, alone on clock B, need none.
+set shift_clock_pins {
+  u_slice0/scan_clk u_slice0/core_clk scan_clk_a core_clk
+  u_slice2/scan_clk u_slice2/core_clk scan_clk_a core_clk
+}
+set shift_balance_tolerance 10.0         ;# ps
+
+# HAND-OFF
+
+# The stage that "final" means for the project's own checks: the ECO stage's database, which sign-off reads.
+set signoff_stage eco

@@ -124,3 +124,8 @@ foreach flavour {R L SL} {
 
 set eco_setup_margin 10                  ;# ps, as the top's
 set eco_hold_margin 5                    ;# ps
+
+# HAND-OFF
+
+# The stage that "final" means for the project's own checks: the final database, from which its views and GDS come.
+set signoff_stage final
