@@ -5,6 +5,11 @@
 # an earlier one (place) before.
 STAGE ?= final
 ANALYSIS_DIR = build/analysis/$(STAGE)
+# "final" names each level's signed-off database, as its settings say
+# (signoff_stage): the top's ECO stage and the slice's final stage.
+SIGNOFF_STAGE_cqm_slice := final
+SIGNOFF_STAGE_braintree_cqm := eco
+checked_stage = $(if $(filter final,$(STAGE)),$(SIGNOFF_STAGE_$(1)),$(STAGE))
 ANALYSIS_FAULT_DIR = $(ANALYSIS_DIR)/fault
 ANALYSIS_TIMEOUT ?= 1800
 ANALYSIS_LAYPNR := laypnr -threads 4 -no_splash -exit
@@ -17,9 +22,9 @@ ANALYSIS_ENV = LAYOUT_TOOL="$(ANALYSIS_LAYPNR)" ANALYSIS_TIMEOUT=$(ANALYSIS_TIME
 # here: the recipe always runs, and writes only when the DEF is newer.
 define analysis_netlist
 $(ANALYSIS_DIR)/netlist/$(1).v $(ANALYSIS_DIR)/netlist/$(1).spef &: analysis-force
-	@test -r build/$(1)/$(STAGE)/$(1).def || { echo "missing input build/$(1)/$(STAGE)/$(1).def"; exit 1; }
-	@if [ $(ANALYSIS_DIR)/netlist/$(1).v -nt build/$(1)/$(STAGE)/$(1).def ] \
-	    && [ $(ANALYSIS_DIR)/netlist/$(1).spef -nt build/$(1)/$(STAGE)/$(1).def ] \
+	@test -r build/$(1)/$(call checked_stage,$(1))/$(1).def || { echo "missing input build/$(1)/$(call checked_stage,$(1))/$(1).def"; exit 1; }
+	@if [ $(ANALYSIS_DIR)/netlist/$(1).v -nt build/$(1)/$(call checked_stage,$(1))/$(1).def ] \
+	    && [ $(ANALYSIS_DIR)/netlist/$(1).spef -nt build/$(1)/$(call checked_stage,$(1))/$(1).def ] \
 	    && [ $(ANALYSIS_DIR)/netlist/$(1).v -nt scripts/flat_timing_level.tcl ]; then :; else \
 	  mkdir -p $(ANALYSIS_DIR)/netlist; \
 	  echo "netlist and parasitics of $(1) at $(STAGE)"; \
@@ -94,7 +99,8 @@ shift-ir-fault: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) scripts/shift_ir scripts/s
 # SLVT SHARE
 # Each slice counts four times.
 SLVT_MAX_PCT := 35
-SLVT_DEFS = build/cqm_slice/$(STAGE)/cqm_slice.def:4 build/braintree_cqm/$(STAGE)/braintree_cqm.def
+SLVT_DEFS = build/cqm_slice/$(call checked_stage,cqm_slice)/cqm_slice.def:4 \
+  build/braintree_cqm/$(call checked_stage,braintree_cqm)/braintree_cqm.def
 
 slvt-share: scripts/cell_count
 	scripts/cell_count --slvt-max $(SLVT_MAX_PCT) $(SLVT_DEFS)
@@ -102,9 +108,9 @@ slvt-share: scripts/cell_count
 # The check must fail on the top's DEF with its RVT cells swapped to SLVT.
 slvt-share-fault: scripts/cell_count
 	@mkdir -p $(ANALYSIS_FAULT_DIR)
-	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/braintree_cqm/$(STAGE)/braintree_cqm.def \
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/braintree_cqm/$(call checked_stage,braintree_cqm)/braintree_cqm.def \
 	  > $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
-	if scripts/cell_count --slvt-max $(SLVT_MAX_PCT) build/cqm_slice/$(STAGE)/cqm_slice.def:4 \
+	if scripts/cell_count --slvt-max $(SLVT_MAX_PCT) build/cqm_slice/$(call checked_stage,cqm_slice)/cqm_slice.def:4 \
 	    $(ANALYSIS_FAULT_DIR)/braintree_cqm.def > $(ANALYSIS_FAULT_DIR)/slvt_share.txt; then \
 	  cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt; echo "cell_count passed an SLVT top"; exit 1; fi
 	@cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt

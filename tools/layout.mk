@@ -34,8 +34,8 @@ endef
 
 LAYOUT_SCRIPTS = flow/common.tcl flow/$(1)/settings.tcl
 
-# The slice's timing views carry both modes' arcs.
-SLICE_VIEWS_SDC := constraints/cqm_slice_views.sdc
+# The slice's timing views are written from its functional constraints.
+SLICE_VIEWS_SDC := constraints/cqm_slice_func.sdc
 SLICE_VIEWS_SDC_FILES := $(SLICE_VIEWS_SDC) constraints/cqm_slice_ports.sdc constraints/common_ports.sdc \
   constraints/common_derates.sdc
 
@@ -169,7 +169,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call route_rules,$(level))))
 # SLICE VIEWS
 
 # Each corner's timing model in a session of its own; the abstract comes with
-# the slow one. The models carry both modes' arcs (constraints/cqm_slice_views.sdc).
+# the slow one.
 
 define slice_view
 $(SLICE_VIEWS)/cqm_slice_$(1).lib: build/cqm_slice/final/cqm_slice.odb build/cqm_slice/final/cqm_slice.spef \
