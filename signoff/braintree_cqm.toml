@@ -1,4 +1,4 @@
-include = "signoff/braintree_cqm.limits.toml"
+include = ["signoff/braintree_cqm.limits.toml", "signoff/braintree_cqm.bumps.toml"]
 design = "design.json"
 patience = 4
 
