@@ -69,12 +69,9 @@ set_max_delay 5000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # SCAN PORTS
-# With scan_en low the scan ports carry no function, so they get no outside
-# budget here: every path through them stays timed within the period. Their
-# shift budget (2000 ps) is the shift mode's, and the hold buffers that it
-# calls for at the slices' chain heads would not fit in the engine ports'
-# 450 ps.
-set_input_delay {*}$core -max 0 [get_ports scan_in]
+# With scan_en low the scan ports carry no function. They take the engine
+# ports' budget so that every path through them stays timed.
+set_input_delay {*}$core -max 450 [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
-set_output_delay {*}$core -max 0 [get_ports scan_out]
+set_output_delay {*}$core -max 450 [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]

@@ -62,6 +62,10 @@ module cqm_test_ctrl (
   always_ff @(posedge top_core_clk)
     slice_rst_q <= {4{core_rst_n_sync}};
 
-  assign slice_rst_n = test_mode ? {4{core_rst_n}} : slice_rst_q;
+  // The raw reset joins each copy so that a slice's reset asserts at once, like
+  // the synchronizers' outputs, while its release stays on the copy's edge.
+  // Without it a slice's reset would stand at whatever its copy powered up to
+  // until the first clock edge.
+  assign slice_rst_n = test_mode ? {4{core_rst_n}} : slice_rst_q & {4{core_rst_n}};
 
 endmodule
