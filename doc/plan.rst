@@ -567,6 +567,22 @@ beside the keep-out of ``u_map_rx`` are about 20 um long, and those west of
 The write-request pins (2 x 586 = 1,172) on every second M5 track (0.096 um)
 take 112.5 um, and we give them about 130 um of the north edge.
 
+RTL freeze and fixed outline
+----------------------------
+
+The RTL is frozen as of commit ``f1cad42``, the last change to ``rtl/``: the
+full pass through scan, clock trees, routing, GDS and sign-off at both levels
+called for no further RTL change. Later changes need a report, a review item
+or a failing test as their reason, and are entered in the review table.
+
+The outline for the die-area goal is fixed with it:
+
+=========================  ==========================
+die                        389.664 x 193.050 um (2.02:1)
+slice outline              63.504 x 128.520 um
+slice utilization          52.8% (floorplan, flops at scan-twin area)
+=========================  ==========================
+
 Wiring capacity
 ---------------
 
@@ -706,12 +722,18 @@ and 0.5% failed. With one feed point per bump, the SRAM power of the slice row
 alone gave about 2.5% at the top. We widen the top's mesh over the slice row
 and model each bump as below.
 
-VDD and VSS bumps alternate at 50 um pitch in both directions, with 32 sites
-over the die (x = 20 + 50i, y = 22 + 50j), 16 of each net. A bump feeds its net
-at every crossing of its M9 and M8 straps inside a 20 um square centred on it,
-and the sign-off configuration lists those points as sources. A single point
-per bump would put the current of a whole pad into one via stack and overstate
-the drop around it.
+The mesh has straps of each net every 25 um on M8 and M9, 2 um wide (the
+layers' widest), VDD and VSS 12.5 um apart. The bumps of each net stand 50 um
+apart in both directions, on every other crossing of that net's straps, so
+each VSS bump sits 12.5 um west and 12.5 um south of a VDD bump. Over the die
+that is 32 bumps of each net. (A first mesh with one 1.6 um strap of each net
+every 50 um read 2.83% of drop at the die's south edge in the sign-off IR
+run.) Each bump feeds its M9 strap at five points spread over
+12 um under its pad, and the sign-off configuration lists those points as
+sources (``signoff/braintree_cqm.bumps.toml``, which ``scripts/bump_sources``
+writes from the top's grid and ``make signoff`` checks against it). A single
+point per bump would put the current of a whole pad into one via stack and
+overstate the drop around it.
 
 Clocking
 --------

@@ -5,17 +5,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
-# The mesh on M8 and M9 follows the bump pitch, VDD and VSS half a pitch apart.
+# The mesh on M8 and M9 has straps of each net at half the bump pitch, VDD and
+# VSS half a strap pitch apart; the bumps sit on every other crossing.
 # M7 straps run over everything and land on the slices' M6 pins.
-set mesh_spacing [expr {$bump_pitch / 2 - $mesh_width}]
+set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $bump_pitch -offset 12.5
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 12.5
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

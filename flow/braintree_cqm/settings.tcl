@@ -82,7 +82,12 @@ set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8
 set bump_pitch 50.0                      ;# VDD and VSS bumps each
-set mesh_width 1.6
+# Mesh straps of each net every 25 um, 2 um wide (the layers' widest), under
+# bumps every 50 um: with one 1.6 um strap a net per bump pitch the sign-off
+# IR run, fed at the bumps, read 2.83% on VDD at the south edge and 2.08% on
+# VSS at the north edge, against the top's 2.0%. M8 and M9 carry power only.
+set mesh_width 2.0
+set mesh_pitch 25.0
 
 # ROUTING
 
@@ -98,7 +103,11 @@ set scan_port_offset 0                   ;# own chains on scan_in[30:0], slices 
 set scan_pin_edge left
 set scan_clock_ports {scan_clk_a scan_clk_b}
 set scan_clock_port scan_clk_a
-set sync_first_stage {*sync*stage1*}
+# Every first stage of a synchronizer here is named stage1: the APB bridge's
+# u_request and u_core_status, and the reset synchronizers. The sign-off
+# crossings check found a chain ending on u_request's under the slice's
+# pattern (*sync*stage1*).
+set sync_first_stage {*stage1*}
 set scan_buffer BUFx4f_ASAP7_75t_R
 set scan_enable_fanout 24
 
