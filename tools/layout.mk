@@ -41,11 +41,12 @@ SLICE_VIEWS_SDC_FILES := $(SLICE_VIEWS_SDC) constraints/cqm_slice_ports.sdc cons
 
 # A stage's own scripts and settings, as a content stamp (see the Makefile):
 # $(call layout_inputs,LEVEL,SCRIPT). The floorplan also reads the level's
-# floorplan and grid and every SDC.
+# floorplan and grid and the level's own and common SDC files.
 LAYOUT_STAGE_SCRIPTS := floorplan scan_swap global_place scan_stitch detail_place abstract \
   clock_tree global_route detail_route finish eco views
 layout_stage_files = flow/$(2).tcl $(call LAYOUT_SCRIPTS,$(1)) \
-  $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl flow/$(1)/power.tcl $(wildcard constraints/*.sdc)) \
+  $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl flow/$(1)/power.tcl \
+    $(wildcard constraints/$(1)_*.sdc constraints/common_*.sdc)) \
   $(if $(filter views,$(2)),$(SLICE_VIEWS_SDC_FILES))
 $(foreach level,$(LAYOUT_LEVELS),$(foreach script,$(LAYOUT_STAGE_SCRIPTS),\
   $(eval $(call content_stamp,layout-$(level)-$(script),$(call layout_stage_files,$(level),$(script))))))

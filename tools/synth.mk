@@ -22,16 +22,28 @@ EQCHECK_CLOCKS_braintree_cqm := core_clk apb_clk scan_clk_a scan_clk_b
 $(eval $(call content_stamp,synth,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) scripts/cell_count))
 
 define synth_rules
-build/$(1)/synth/$(1).v: $(call stamp,synth)
+# Synthesis runs into a fresh folder whenever its inputs' content changes. A
+# netlist equal to the one before keeps that one's date, so that the layout
+# is not redone for a change that synthesis does not see (an assertion, a
+# comment). The marker .inputs carries the run's date instead.
+build/$(1)/synth/.inputs: $(call stamp,synth)
+	rm -rf build/$(1)/synth.new
+	mkdir -p build/$(1)/synth.new
+	SLICE_LIB=$$(SLICE_LIB) gatesyn tools/synth.tcl $(1) build/$(1)/synth.new $$(SYNTH_PARAMETERS_$(1)) \
+	  > build/$(1)/synth.new/synth.log 2>&1 || { tail -20 build/$(1)/synth.new/synth.log; exit 1; }
+	grep -E 'FLOW-04[026]|PROOF-001' build/$(1)/synth.new/synth.log || true
+	cp $(SYNTH_SDC) build/$(1)/synth.new/
+	cp constraints/$(1)_func.sdc build/$(1)/synth.new/$(1).sdc
+	scripts/cell_count build/$(1)/synth.new/$(1).v > build/$(1)/synth.new/cell_count.txt
+	cat build/$(1)/synth.new/cell_count.txt
+	if [ -f build/$(1)/synth/$(1).v ] && cmp -s build/$(1)/synth.new/$(1).v build/$(1)/synth/$(1).v; then \
+	  echo "netlist of $(1) unchanged"; cp -p build/$(1)/synth/$(1).v build/$(1)/synth.new/$(1).v; fi
 	rm -rf build/$(1)/synth
-	mkdir -p build/$(1)/synth
-	SLICE_LIB=$$(SLICE_LIB) gatesyn tools/synth.tcl $(1) build/$(1)/synth $$(SYNTH_PARAMETERS_$(1)) \
-	  > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -E 'FLOW-04[026]|PROOF-001' build/$(1)/synth/synth.log || true
-	cp $(SYNTH_SDC) build/$(1)/synth/
-	cp constraints/$(1)_func.sdc build/$(1)/synth/$(1).sdc
-	scripts/cell_count build/$(1)/synth/$(1).v > build/$(1)/synth/cell_count.txt
-	cat build/$(1)/synth/cell_count.txt
+	mv build/$(1)/synth.new build/$(1)/synth
+	touch $$@
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/.inputs
+	@test -f $$@
 
 synth-$(1): build/$(1)/synth/$(1).v
 
@@ -46,4 +58,4 @@ endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_rules,$(level))))
 
-build/braintree_cqm/synth/braintree_cqm.v: $(SLICE_LIB)
+build/braintree_cqm/synth/.inputs: $(SLICE_LIB)
