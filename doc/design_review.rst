@@ -259,3 +259,16 @@ reviewed in the same way. Every fix is now in the plan and the design.
        shift by itself, but the top then missed functional setup by 31.7 ps,
        and each mode left the other clock pin's arcs unclocked.
      - flat timing of the final netlists (``make flat-timing``)
+   * - DR-29
+     - Each slice's reset is a plain register copy of the top's synchronized
+       core reset, placed beside the slice. From a random or all-ones start it
+       stands at 1 until the first clock edge, so the slice's logic and its
+       assertions run from power-up state while the rest of the die is held
+       in reset: the top's sign-off gate-level runs failed all 24 (doorbell
+       buffer overflow at 1 ns).
+     - moderate
+     - The raw core reset joins each copy with an AND, so a slice's reset
+       asserts as soon as the pin falls, as the synchronizers' outputs do; the
+       release still comes on the copy's clock edge. In shift the raw reset
+       alone drives the slices, as before.
+     - sign-off ``gatesim`` at the top

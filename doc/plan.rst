@@ -570,10 +570,11 @@ take 112.5 um, and we give them about 130 um of the north edge.
 RTL freeze and fixed outline
 ----------------------------
 
-The RTL is frozen as of commit ``f1cad42``, the last change to ``rtl/``: the
+The RTL is frozen as of commit ``465dfa2``, the last change to ``rtl/``. The
 full pass through scan, clock trees, routing, GDS and sign-off at both levels
-called for no further RTL change. Later changes need a report, a review item
-or a failing test as their reason, and are entered in the review table.
+called for that one change (DR-29, from the top's gate-level simulations).
+Later changes need a report, a review item or a failing test as their reason,
+and are entered in the review table.
 
 The outline for the die-area goal is fixed with it:
 
