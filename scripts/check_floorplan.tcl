@@ -491,11 +491,18 @@ if {$level eq "braintree_cqm"} {
       }
     }
     set slices [lsort $slices]
+    # Each slice's chain count is the number of its scan_in pins.
+    set slice_scan_chains 0
+    foreach mterm [[[ord::get_db] findMaster $slice_master] getMTerms] {
+      if {[string match {scan_in\[*\]} [$mterm getName]]} {
+        incr slice_scan_chains
+      }
+    }
     set bad 0
     set first [expr {$scan_port_offset + $scan_chains}]
     foreach name $slices {
       set inst [$block findInst $name]
-      for {set i 0} {$i < 10} {incr i} {
+      for {set i 0} {$i < $slice_scan_chains} {incr i} {
         foreach {port pin} [list scan_in scan_in scan_out scan_out] {
           set net [[[$block findBTerm "$port\[$first\]"] getNet] getName]
           set pin_net [net_of $inst "$pin\[$i\]"]
@@ -506,8 +513,8 @@ if {$level eq "braintree_cqm"} {
         incr first
       }
     }
-    result slice-chains [expr {$bad == 0 && [llength $slices] == 4}] \
-      "[llength $slices] slices on scan ports [expr {$scan_port_offset + $scan_chains}] and up, $bad pins astray"
+    result slice-chains [expr {$bad == 0 && [llength $slices] == 4 && $slice_scan_chains > 0}] \
+      "[llength $slices] slices of $slice_scan_chains chains on scan ports [expr {$scan_port_offset + $scan_chains}] and up, $bad pins astray"
   }
 }
 
