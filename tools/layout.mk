@@ -105,7 +105,19 @@ check-floorplan-fault: build/cqm_slice/gpl/cqm_slice.odb scripts/check_floorplan
 	grep -E '^FAIL' build/cqm_slice/fault/check.log
 	grep -q -E '^FAIL reserved-band' build/cqm_slice/fault/check.log
 
-.PHONY: check-floorplan-fault
+# The top's check must fail on a stitched top with two of slice 1's scan
+# inputs swapped.
+check-floorplan-top-fault: build/braintree_cqm/gpl/braintree_cqm.odb scripts/check_floorplan.tcl
+	@mkdir -p build/braintree_cqm/fault
+	sed -e 's/( u_slice1 scan_in\[0\] )/( u_slice1 SWAPPED )/' -e 's/( u_slice1 scan_in\[1\] )/( u_slice1 scan_in[0] )/' \
+	  -e 's/( u_slice1 SWAPPED )/( u_slice1 scan_in[1] )/' build/braintree_cqm/gpl/braintree_cqm.def \
+	  > build/braintree_cqm/fault/braintree_cqm.def
+	if LEVEL=braintree_cqm STAGE=gpl DEF=build/braintree_cqm/fault/braintree_cqm.def $(OPENROAD) scripts/check_floorplan.tcl \
+	    > build/braintree_cqm/fault/check.log 2>&1; then \
+	  echo "check_floorplan passed a faulty top"; exit 1; fi
+	grep -E '^FAIL slice-chains' build/braintree_cqm/fault/check.log
+
+.PHONY: check-floorplan-fault check-floorplan-top-fault
 
 # CLOCK TREE, ROUTING AND FINISH
 
