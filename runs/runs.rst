@@ -101,3 +101,23 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0
      - 47,849
      - `first_route.rst`
+   * - first full pass, whole sign-off run
+     - ``cqm_slice``
+     - final, GDS, views; SIGNOFF PASS
+     - +34.9 (sign-off, both modes)
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 4,721 (cells 3,457, SRAMs 1,264, sign-off)
+     - `first_full_pass.rst`
+   * - first full pass, whole sign-off run
+     - ``braintree_cqm``
+     - ECO, GDS; IR drop open
+     - +3.0 (sign-off, both modes, against the slice's views)
+     - 0
+     - +19.0 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 47,499 (cells 7,728, SRAMs and slices 39,771, sign-off)
+     - `first_full_pass.rst`

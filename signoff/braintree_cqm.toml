@@ -58,14 +58,22 @@ to = [
   "u_xbar.*", "u_regs.*", "u_db_dist.*", "u_steer.*", "u_irq_merge.*", "u_ingress_tx.*", "u_ingress_rx.*",
   "u_slice*", "u_apb_bridge.hold_*", "u_apb_bridge.prdata_q", "u_apb_bridge.pslverr_q",
   "u_apb_bridge.pready_q", "u_apb_bridge.waiting", "u_apb_bridge.resync", "u_apb_bridge.req_seq",
-  "u_apb_bridge.idle_seen"
+  "u_apb_bridge.idle_seen", "u_apb_bridge.u_core_status.*"
 ]
-reason = "a reset's assertion, which reaches the domain's registers as a synchronous reset at once through its synchronizer's clear; the release comes from the synchronizer's second edge"
+reason = "a reset's assertion, which reaches the domain's registers (the APB bridge's status synchronizer among them) as a synchronous reset at once through its synchronizer's clear; the release comes from the synchronizer's second edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 reason = "outside reset pins, released through the reset synchronizers"
+
+# SCAN OUTPUTS
+[[crossing]]
+scheme = "static"
+from = ["u_apb_bridge.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last flop of a scan chain, on the APB side; the scan outputs carry no function in the functional mode"
 
 # APB BRIDGE
 # A write or read request crosses from apb_clk to core_clk as a toggle
@@ -94,14 +102,6 @@ reason = "held from the request until its answer; core_clk takes them only when 
 scheme = "qualified"
 from = ["u_apb_bridge.resp_error", "u_apb_bridge.resp_rdata"]
 reason = "held from the answer until the next request; apb_clk takes them only when the synchronized acknowledge toggle matches the request"
-
-# SCAN OUTPUTS
-[[crossing]]
-scheme = "static"
-from = ["u_apb_bridge.prdata_q"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "the last flop of a scan chain; the scan outputs carry no function in the functional mode"
 
 # SLICE CONSTANTS
 # The slices' views give these outputs no arcs, as the slice ties them off.

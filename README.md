@@ -11,15 +11,13 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: not signed off.** Both levels are synthesized, scan-stitched,
-placed, clock-tree built and routed on the designed floorplan to a final
-database and GDS with no router violation, and the RTL is not frozen yet. The
-slice and the top each pass the sign-off command's placement, grid, macro,
-electrical, slack, routing and clock checks; no whole sign-off run of either level has
-been made. The project's own scripts show two open faults: hold between the
-levels in shift, and IR drop in shift. The figures below come from commit
-773b11e (the RTL, constraints and flow as run); the runs that made them are named in the table and recorded
-in [runs/](runs/).
+**Status: not signed off.** The slice is signed off (`SIGNOFF PASS`). The top
+went through a whole sign-off run in both modes and fails one check, IR drop
+(2.78% against 2.0%), which stands in `signoff/pending`. The RTL is frozen at
+commit 465dfa2, with the outline below. The figures come from the runs
+recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst), made on
+commit cb486be for the layouts and the sign-off configuration of both levels
+(the top's crossing entries as completed in the commit after it).
 
 ## Targets and results
 
@@ -28,50 +26,65 @@ in [runs/](runs/).
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Setup at SS, slice | slack at least 0 | +49.5 ps (sign-off slack check, both modes) | `signoff --only slack` on the routed slice |
-| Hold at FF, slice | slack at least 0 | +11.2 ps (same run) | same |
-| Setup at SS, top | slack at least 0 | +19.8 ps (sign-off slack check, both modes, against the slice's views) | `signoff --only slack` on the routed top |
-| Hold at FF, top | slack at least 0 | +16.9 ps (same run) | same |
-| Hold across the levels in shift, at FF | slack at least 0 | -92 ps (top to slice, at the clock-tree stage) | `make flat-timing STAGE=cts` |
-| Routing rules | no marker | 0 at both levels | `signoff --only routing` |
-| Slew, capacitance, port buffers | within Liberty and SDC | clean at both levels | `signoff --only electrical` |
-| SLVT share | at most 35% of cells | slice 0.2%, top 7.1% after routing | `make final-LEVEL` |
-| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock | `make gpl-LEVEL` |
-| Static IR, functional | 3% at 1.25 times the workload (top 2.0%, slice 0.4%) | not run | |
-| Static IR, shift | 3% for both levels added | about 9.8% on VDD at placement (top 2.9%, slice 6.9%) | `make shift-ir STAGE=place` |
+| Slice sign-off | SIGNOFF PASS | PASS, 27 checks | whole `signoff run`, recorded |
+| Top sign-off | SIGNOFF PASS | FAIL: IR drop; crossings passed after its entries were completed | whole `signoff run`, recorded; `--only crossings` |
+| Setup at SS | slack at least 0 | slice +34.9 ps; top +3.3 ps (against the slice's views) | sign-off `slack`, both modes |
+| Hold at FF | slack at least 0 | slice +10.1 ps; top +20.3 ps | sign-off `slack`, both modes |
+| Flat timing across the levels | slack at least 0 | func setup +0.5 ps (SS), hold +12.2 ps (FF); shift top to slice hold +57.6 ps (FF) | `make flat-timing` |
+| Static IR, functional | top 2.0%, slice 0.4% at the workload's power | top 2.78% (VDD), 2.81% (VSS): **miss**; slice 0.31% | sign-off `ir`, top fed at its bumps |
+| Static IR, shift | 3% for both levels added | 0.70% (window A, VDD) | `make shift-ir` |
+| Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | sign-off `routing`, `drc` |
+| SLVT share | at most 35% of cells | 3.0% overall (slice 0.9%, top 6.1%) | `make slvt-share` |
+| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; every chain flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
 | Slice utilization | 53% | 52.8% at floorplan | `make floorplan-cqm_slice` |
 | Die | about 390 x 194 um, near 2:1 | 389.66 x 193.05 um (2.02:1); slice 63.50 x 128.52 um | `make floorplan-LEVEL` |
-| Coverage | 90% of lines and branches | top 99.5% lines, 98.7% branches | `signoff --only coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 29 and 19 with its slice-level bench | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | top 99.5% and 98.7%; slice 100% and 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 29 and 19 with its slice-level bench | sign-off `mutants` |
 
-Cell counts after synthesis are 15,451 for a slice (5,778 flops) and 27,299
+Cell counts after synthesis are 15,448 for a slice (5,778 flops) and 27,263
 for the top's own logic (9,545 flops). They replace the planned 22,000 and
 17,000, as the plan explains.
+
+## Frozen RTL and outline
+
+The RTL is frozen as of commit 465dfa2; the outline for the die-area goal is
+fixed with it: die 389.664 x 193.050 um, slice 63.504 x 128.520 um, slice
+utilization 52.8% (`doc/plan.rst`, RTL freeze and fixed outline).
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and review
-  table (`doc/design_review.rst`, DR-01 to DR-27).
-- RTL of both levels, reference model and the self-checking testbench with
-  twelve runs, all passing at both levels.
-- Synthesis and equivalence of the synthesized and the stitched slice
-  netlists to the RTL.
-- Floorplan, power grid, scan flop swap, global placement, chain stitching,
-  detailed placement, clock tree, routing, GDS and an ECO stage for both
-  levels, and the slice's abstract and per-corner timing views.
-- The project's own four-state reset, scan shift (every chain at both levels)
-  and BIST simulations, which pass on the stitched netlists.
+  table (`doc/design_review.rst`, DR-01 to DR-29).
+- RTL of both levels, reference model and the self-checking testbench; RTL
+  freeze.
+- Both levels through scan, clock trees, routing, GDS and an ECO stage; the
+  slice's abstract and per-corner timing views; chain definitions written
+  with each stitched layout (`build/LEVEL/gpl/LEVEL.chains`).
+- The slice's whole sign-off run: SIGNOFF PASS, recorded in `runs/signoff.csv`.
+- The top's whole sign-off run in both modes, recorded: 27 checks pass, IR
+  fails, and crossings, which failed on two entries there, passed in a run of
+  its own once those were completed.
+- The project's own checks on the final netlists, each seen to fail once on
+  a bad input: flat timing, shift simulation through every chain at both
+  levels, four-state reset simulation, BIST simulation, SLVT share, shift IR,
+  the floorplan and chain checks at both levels.
+- Coverage in CI (`make test`).
 
-Open (the sign-off command's own items go in `signoff/pending` as runs show them):
-- The whole sign-off run of both levels, and `make signoff` from a clean
-  checkout.
-- Hold between the levels in shift: the slices' `scan_clk` pins come straight
-  from the ports and are not balanced against the top's tree.
-- Shift IR: the slice's SRAM in its north third, under the M6 band reserved
-  for the top, is fed through M5 alone.
-- Functional IR at both levels, flat timing and the simulations on the final
-  netlists, coverage in CI, and RTL freeze.
+Open:
+- Top IR drop: 2.78% on VDD and 2.81% on VSS against 2.0%, worst at the slices'
+  supply pins. The top's M7 straps over the slice row (0.544 um every 10.8 um)
+  carry the four slices' current; the plan's widened mesh over the slice row
+  is not built yet (`signoff/pending`).
+- `make signoff` was not run end to end from a clean checkout in this pass:
+  its steps were run one by one on this machine's build (the layouts, both
+  whole sign-off runs, the simulations and analyses); CI's `make test` was
+  run from a clean clone.
+- The project's shift IR check feeds the top at all its M9 straps, not at
+  the bumps that sign-off uses, so it reads the top's share low.
+- The rows of `signoff/pending`: the planned cell counts of the locked
+  limits, which misstate the specification, and the slice's mutant score
+  without its slice-level bench.
 
 ## Building and testing
 
@@ -80,24 +93,29 @@ The test command, which CI runs:
     make test
 
 It runs the sign-off command's function checks on both levels (lock, design,
-bench and mutants), the slice's flow through global placement with chain
-stitching, the equivalence proof of that netlist against the RTL, the early
-constraint checks of both levels and the floorplan check with its planted
-fault. It took 13 minutes on this machine.
+bench, coverage and mutants), the slice's flow through global placement with
+chain stitching, the equivalence proof of that netlist against the RTL, the
+early constraint checks of both levels and the floorplan check with its
+planted fault. It took 15.5 minutes on this machine from a clean clone, with
+a whole sign-off run beside it.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
-and then the project's own scripts on the final netlists.
+(slice first) and then the project's own scripts on the final netlists;
+`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A stage is
+redone when the content of its inputs changes, not their dates.
 
 Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
-`make reset-sim`, `make shift-sim-LEVEL`, `make bist-sim`,
-`make flat-timing`, `make shift-ir`, `make slvt-share`, and `make model`
-(the Murphi models, outside CI).
+`make eco-LEVEL`, `make views-cqm_slice`, `make reset-sim`,
+`make shift-sim-LEVEL`, `make bist-sim`, `make flat-timing`, `make shift-ir`,
+`make slvt-share`, `make check-floorplan-LEVEL`, their `-fault` targets, and
+`make model` (the Murphi models, outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
 simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-OpenROAD for pictures, Verilator, and rumur for the protocol models. The ASAP7
-kit is taken from the installed OpenROAD flow scripts (`$FLOW_HOME`).
+OpenROAD for pictures and the floorplan check, KLayout for the GDS merge,
+Verilator, and rumur for the protocol models. The ASAP7 kit is taken from the
+installed OpenROAD flow scripts (`$FLOW_HOME`).
 
 ## Layout of the repository
 
@@ -106,10 +124,11 @@ kit is taken from the installed OpenROAD flow scripts (`$FLOW_HOME`).
 | `rtl/` | RTL, one module per file |
 | `model/` | reference model, SRAM simulation models, Murphi models |
 | `tb/` | the top-level testbench |
+| `tests/` | benches of the project's own simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level |
 | `tools/` | tool-specific scripts, make includes and notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, review table |
-| `runs/` | run table and run records |
+| `doc/` | plan, interface, review table, pictures |
+| `runs/` | run table, run records and the sign-off record |
