@@ -162,7 +162,18 @@ crossings`` passed 10 of 10. The whole run was not repeated.
 IR: with the slices now signed off, the top counts each slice's own power
 (33.9 mW) into its IR run, 189.4 mW in all, against 54.0 mW in the first run,
 and the worst drop moved from the die's south edge to the slices' supply pins.
-It stays open (``signoff/pending``).
+It stays open (``signoff/pending``). The worst node is each slice's centre
+(157.896, 94.534 for ``u_slice1``), where the run seems to take a slice's
+current; that was not checked. A trial build from commit ``12052cb`` with the
+top's M7 straps doubled to 1.088 um (not committed) closed timing in the
+flow's ECO (setup +10.6 ps, hold +23.5 ps) and read, in a sign-off run of
+power and ir alone::
+
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.5689 % (at most 2), 18 mV at u_slice1 (157.896, 94.534)
+            fail drop/VSS: 2.6636 % (at most 2), 18.6 mV at u_slice0 (83.592, 94.15)
+
+so M7's width is not the main limit.
 
 .. list-table:: Top, selected figures of that run
    :header-rows: 1

@@ -73,10 +73,10 @@ Closed:
 
 Open:
 - Top IR drop: 2.78% on VDD and 2.81% on VSS against 2.0%, worst at the slices'
-  supply pins, with each slice's own power counted. By our reading, not yet
-  measured layer by layer, the top's M7 straps over the slice row (0.544 um
-  every 10.8 um) limit the feed into the slices; the plan's widened mesh over
-  the slice row is not built yet (`signoff/pending`).
+  supply pins (each slice's centre), with each slice's own power counted. A
+  trial with the top's M7 straps doubled in width read 2.57% and 2.66%, so
+  their width is not the main limit; the plan's widened mesh over the slice
+  row is not built yet (`signoff/pending`).
 - `make signoff` was not run end to end from a clean checkout in this pass:
   its steps were run one by one on this machine's build (the layouts, both
   whole sign-off runs, the simulations and analyses); CI's `make test` was
