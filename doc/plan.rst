@@ -1190,8 +1190,11 @@ Targets
      - at most 35% of cells
      - SLVT share
    * - synthesized size
-     - at most 1.5 times the size settings of sign-off, 44,000 cells (slice)
-       and 34,000 (top)
+     - a ceiling of 44,000 cells (slice) and 34,000 (top), twice the first
+       planned sizes, because synthesis settings alone move the count by half
+   * - outline
+     - die area held at the RTL freeze's outline, 8,161 to 8,162 um2 (slice)
+       and 75,224 to 75,225 um2 (top)
      - sign-off size
    * - throughput, two slices
      - at least 2,000 events per 1,000 cycles

@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling on synthesis at twice the planned 17,000 cells of the top's own
+# logic, because synthesis settings alone move the count by half
 cells = 34000
 
 [limits]
@@ -76,3 +78,9 @@ min = 1000
 [[goal]]
 figure = "bench_uncontended_latency_cycles"
 max = 14
+
+# Outline fixed at RTL freeze, 389.664 x 193.050 um
+[[goal]]
+figure = "die_area_um2"
+min = 75224
+max = 75225

@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# A ceiling on synthesis at twice the planned 22,000 cells, because synthesis
+# settings alone move the count by half
 cells = 44000
 
 [limits]
@@ -28,3 +30,9 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze, 63.504 x 128.520 um
+[[goal]]
+figure = "die_area_um2"
+min = 8161
+max = 8162

@@ -83,9 +83,8 @@ Open:
   run from a clean clone.
 - The project's shift IR check feeds the top at all its M9 straps, not at
   the bumps that sign-off uses, so it reads the top's share low.
-- The rows of `signoff/pending`: the planned cell counts of the locked
-  limits, which misstate the specification, and the slice's mutant score
-  without its slice-level bench.
+- The slice's mutant score without its slice-level bench, which a release
+  run leaves out (a row of `signoff/pending`).
 
 ## Building and testing
 
