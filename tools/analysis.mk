@@ -72,6 +72,9 @@ SHIFT_IR_CYCLES ?= 10
 SHIFT_IR_SIM_TIMEOUT ?= 1800
 SHIFT_IR_DIR = $(ANALYSIS_DIR)/shift_ir
 SHIFT_IR_DUMP = $(SHIFT_IR_DIR)/shift.vcd
+SHIFT_IR_FAULT_DIR = $(ANALYSIS_FAULT_DIR)/shift_ir
+# The top is fed at the sign-off run's bump points, the slice at its own pins.
+SHIFT_IR_BUMPS = signoff/braintree_cqm.bumps.toml
 SHIFT_IR_SOURCES = $(foreach flavour,R L SL,build/sims/cells/asap7_$(flavour).v) $(wildcard model/macros/*.sv) \
   $(ANALYSIS_DIR)/netlist/cqm_slice.v $(ANALYSIS_DIR)/netlist/braintree_cqm.v
 
@@ -79,22 +82,43 @@ $(SHIFT_IR_DUMP): $(SHIFT_IR_SOURCES) scripts/shift_ir_sim scripts/shift_ir_tb.s
 	SIMULATE=tools/sim/run.sh SIM_SEED=$(or $(SIM_SEED),1) SIM_TIMEOUT=$(SHIFT_IR_SIM_TIMEOUT) \
 	  scripts/shift_ir_sim $@ $(SHIFT_IR_FILL) $(SHIFT_IR_CYCLES) $(SHIFT_IR_DIR)/sim $(SHIFT_IR_SOURCES)
 
-shift-ir: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
+shift-ir: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) $(SHIFT_IR_BUMPS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
 	@status=0; \
-	$(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(SHIFT_IR_DUMP) $(SHIFT_IR_DIR) > $(SHIFT_IR_DIR)/report.txt || status=1; \
+	$(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(SHIFT_IR_DUMP) $(SHIFT_IR_BUMPS) $(SHIFT_IR_DIR) \
+	  > $(SHIFT_IR_DIR)/report.txt || status=1; \
 	cat $(SHIFT_IR_DIR)/report.txt; exit $$status
 
-# The check must fail on a dump in which slice 1's activity cannot be found.
-shift-ir-fault: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
-	@mkdir -p $(ANALYSIS_FAULT_DIR)/shift_ir
+# shift_ir_fails NAME DUMP BUMPS WHAT MESSAGE
+# Runs the check on a planted input, which WHAT describes, and expects a FAIL
+# line that matches MESSAGE.
+define shift_ir_fails
+	if $(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(2) $(3) $(SHIFT_IR_FAULT_DIR)/$(1) > $(SHIFT_IR_FAULT_DIR)/$(1).txt; then \
+	  cat $(SHIFT_IR_FAULT_DIR)/$(1).txt; echo "shift_ir passed $(4)"; exit 1; fi
+	@cat $(SHIFT_IR_FAULT_DIR)/$(1).txt
+	@grep -q -E '^FAIL shift_ir: $(5)' $(SHIFT_IR_FAULT_DIR)/$(1).txt
+	rm -rf $(SHIFT_IR_FAULT_DIR)/$(1)
+endef
+
+# The check must fail on a dump in which slice 1's activity cannot be found,
+# and on a bump file that is missing, cannot be parsed, lists no VSS point or
+# puts a VDD point on a VSS strap (the first VSS point's place).
+shift-ir-fault: $(SHIFT_IR_DUMP) $(ANALYSIS_NETLISTS) $(SHIFT_IR_BUMPS) scripts/shift_ir scripts/shift_ir.tcl scripts/shift_ir_windows
+	@mkdir -p $(SHIFT_IR_FAULT_DIR)
 	sed 's/^\$$scope module u_slice1 \$$end/$$scope module u_slice9 $$end/' $(SHIFT_IR_DUMP) \
-	  > $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd
-	if $(ANALYSIS_ENV) scripts/shift_ir $(STAGE) $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd $(ANALYSIS_FAULT_DIR)/shift_ir \
-	    > $(ANALYSIS_FAULT_DIR)/shift_ir.txt; then \
-	  cat $(ANALYSIS_FAULT_DIR)/shift_ir.txt; echo "shift_ir passed a dump without slice 1"; exit 1; fi
-	@cat $(ANALYSIS_FAULT_DIR)/shift_ir.txt
-	@grep -q -E '^FAIL shift_ir: .*window A: no activity for u_slice1' $(ANALYSIS_FAULT_DIR)/shift_ir.txt
-	rm -f $(ANALYSIS_FAULT_DIR)/shift_ir/shift.vcd $(ANALYSIS_FAULT_DIR)/shift_ir/window_*.vcd
+	  > $(SHIFT_IR_FAULT_DIR)/shift.vcd
+	$(call shift_ir_fails,slice1,$(SHIFT_IR_FAULT_DIR)/shift.vcd,$(SHIFT_IR_BUMPS),a dump without slice 1,.*window A: no activity for u_slice1)
+	rm -f $(SHIFT_IR_FAULT_DIR)/shift.vcd
+	rm -f $(SHIFT_IR_FAULT_DIR)/missing.bumps.toml
+	$(call shift_ir_fails,bumps_missing,$(SHIFT_IR_DUMP),$(SHIFT_IR_FAULT_DIR)/missing.bumps.toml,a missing bump file,cannot read bump points)
+	sed 's/^\[power.sources\]$$/[power.sources/' $(SHIFT_IR_BUMPS) > $(SHIFT_IR_FAULT_DIR)/broken.bumps.toml
+	$(call shift_ir_fails,bumps_broken,$(SHIFT_IR_DUMP),$(SHIFT_IR_FAULT_DIR)/broken.bumps.toml,a broken bump file,cannot parse bump points)
+	sed '/^VSS = \[/,/^\]/d' $(SHIFT_IR_BUMPS) > $(SHIFT_IR_FAULT_DIR)/no_vss.bumps.toml
+	$(call shift_ir_fails,bumps_no_vss,$(SHIFT_IR_DUMP),$(SHIFT_IR_FAULT_DIR)/no_vss.bumps.toml,a bump file without VSS,.*no bump point for VSS)
+	awk 'NR == FNR { if (/^VSS = \[/) vss = FNR + 1; if (FNR == vss) point = $$0; next } \
+	  /^VDD = \[/ { vdd = FNR + 1 } FNR == vdd { $$0 = point } 1' $(SHIFT_IR_BUMPS) $(SHIFT_IR_BUMPS) \
+	  > $(SHIFT_IR_FAULT_DIR)/off_strap.bumps.toml
+	$(call shift_ir_fails,bumps_off_strap,$(SHIFT_IR_DUMP),$(SHIFT_IR_FAULT_DIR)/off_strap.bumps.toml,a VDD point on a VSS strap,.*VDD bump point \(.+\) lies off the net.s M9 shapes)
+	rm -f $(SHIFT_IR_FAULT_DIR)/*.bumps.toml
 
 # SLVT SHARE
 # Each slice counts four times.
