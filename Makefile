@@ -32,6 +32,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/analysis.mk
+include tools/handoff.mk
 include model/model.mk
 
 # CI

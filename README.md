@@ -107,8 +107,8 @@ redone when the content of its inputs changes, not their dates.
 Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make eco-LEVEL`, `make views-cqm_slice`, `make reset-sim`,
 `make shift-sim-LEVEL`, `make bist-sim`, `make flat-timing`, `make shift-ir`,
-`make slvt-share`, `make check-floorplan-LEVEL`, their `-fault` targets, and
-`make model` (the Murphi models, outside CI).
+`make slvt-share`, `make check-floorplan-LEVEL`, their `-fault` targets,
+`make handoff` (below) and `make model` (the Murphi models, outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
@@ -116,6 +116,59 @@ simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 OpenROAD for pictures and the floorplan check, KLayout for the GDS merge,
 Verilator, and rumur for the protocol models. The ASAP7 kit is taken from the
 installed OpenROAD flow scripts (`$FLOW_HOME`).
+
+## Hand-off
+
+`make handoff` writes the views that chip integration takes of both levels
+into `build/handoff/LEVEL/`, each from the level's signed-off database: the
+slice's final stage and the top's ECO stage. Those databases and the slice's
+views are read as they stand, so no layout is rebuilt from here, and a missing
+one stops the target. A file is redone when the content of its inputs
+changes, and the target fails unless every file below exists and is not
+empty. It took 86 s on this machine.
+
+| file | contents |
+|---|---|
+| `LEVEL.gds` | layout, as merged by the flow; the top's holds the slices' layout, and the SRAMs are empty cells because the kit has no layout for them |
+| `LEVEL.lef` | abstract; the slice's is the one the top was placed with, the top's blocks every layer it uses except one pitch around each pin |
+| `LEVEL_SS.lib`, `LEVEL_TT.lib`, `LEVEL_FF.lib` | timing model at the slow, typical and fast corners |
+| `LEVEL.v` | scan-inserted netlist, without filler and tap cells |
+| `LEVEL_SS.spef`, `LEVEL_TT.spef`, `LEVEL_FF.spef` | parasitics |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | constraints of each mode |
+| `LEVEL.chains` | scan chains of the level |
+| `LEVEL_sim.chains` | the same chains as the shift simulation reads them |
+| `braintree_cqm_flat.chains` | scan chains of the whole block |
+
+Each timing model is written in a session with its corner alone loaded, from
+the functional SDC without its driving cells, which the model would otherwise
+count into every arc. The slice's are copies of its views
+(`make views-cqm_slice`), which the top was built against. The model writer
+leaves out exceptions given with `-to` or `-through`, so the top's model may
+be tighter than its constraints on such paths.
+
+The parasitics are the flow's own extraction, the same that the finish and
+ECO stages write, with the kit's RC rules. Those rules hold a single process
+model, so the three files carry the same extraction under each corner's name.
+Sign-off extracts its own, which is not part of the hand-off.
+
+The constraints are written out by the router from each mode's SDC as read on
+the final database at SS and FF. The port budgets are then resolved to their
+reference pins, so a file needs neither the sign-off helper nor the files that
+the SDC sources. Driving cells and loads stay in.
+
+The chain tables are traced from the final layout by the shift simulation's
+chain trace, which also holds every chain to its stitched definition. Each
+chain has a line with its scan input and output, shift clock, length in flops
+and the inversions along it (every scan flop inverts, from SI to QN), then its
+elements in shift order from the scan input:
+
+    chain scan_in[31] scan_out[31] scan_clk_a 305 305
+      u_slice0 scan_in[0] scan_out[0] 305
+
+In the top's table a slice's chain is one element (instance, its scan input
+and output, length). The whole block's table lists the slice's flops in its
+place, named `u_slice0/FLOP`. Flop names are those of the DEF, with brackets
+inside a name escaped.
 
 ## Layout of the repository
 
