@@ -153,8 +153,8 @@ Sign-off extracts its own, which is not part of the hand-off.
 
 The constraints are written out by the router from each mode's SDC as read on
 the final database at SS and FF. The port budgets are then resolved to their
-reference pins, so a file needs neither the sign-off helper nor the files that
-the SDC sources. Driving cells and loads stay in.
+reference pins, so a file stands alone, without the sign-off command's SDC
+procedures or the files that the SDC sources. Driving cells and loads stay in.
 
 The chain tables are traced from the final layout by the shift simulation's
 chain trace, which also holds every chain to its stitched definition. Each
