@@ -131,5 +131,5 @@ installed OpenROAD flow scripts (`$FLOW_HOME`).
 | `tools/` | tool-specific scripts, make includes and notes |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations, locked limits and open items |
-| `doc/` | plan, interface, review table, pictures |
+| `doc/` | plan, interface, review table, [integration notes](doc/integration.rst), pictures |
 | `runs/` | run table, run records and the sign-off record |
