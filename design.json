@@ -46,12 +46,12 @@
     },
     {
       "port": "scan_clk_a",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk_b",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],

@@ -1118,7 +1118,9 @@ simulator, and its twelve runs take under 40 seconds together.
      -
    * - ``apb``
      - all registers, errors, two-word staging, unmapped drops, events to an
-       unconfigured ring right after init
+       unconfigured ring right after init, and, with ``test_mode`` high and
+       ``scan_en`` low, each slice's registers and a ring context of each
+       slice over APB on the shift clocks
      -
 
 Every run must also pass on the synthesized and final netlists. The

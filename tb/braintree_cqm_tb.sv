@@ -165,6 +165,15 @@ module braintree_cqm_tb;
     forever #(APB_PERIOD_NS / 2.0) apb_clk = ~apb_clk;
   end
 
+  // The shift clocks run only in the test-clock check. They follow apb_clk, so that the APB
+  // driver still serves the block once its APB side has moved to scan_clk_a.
+  bit shift_clocks_on = 0;
+
+  always @(apb_clk) begin
+    scan_clk_a = shift_clocks_on && apb_clk;
+    scan_clk_b = shift_clocks_on && !apb_clk;
+  end
+
   // Both resets fall before the first clock edge, so the synchronizers act on an edge of their own.
   initial begin
     #0.1;
@@ -1541,6 +1550,48 @@ module braintree_cqm_tb;
     regs.check_counters();
   endtask
 
+  // TEST CLOCKS
+  // test_mode moves only while every clock input is low, so that the clock muxes make no edge
+  // of their own. No APB transfer may be open across a switch.
+  task automatic select_shift_clocks(bit on);
+    repeat (4) @(posedge apb_clk);
+    if (!on) begin
+      shift_clocks_on = 0;
+      @(apb_clk);
+    end
+    do #0.05; while (core_clk || apb_clk || scan_clk_a || scan_clk_b);
+    test_mode       = on;
+    shift_clocks_on = on;
+  endtask
+
+  // With test_mode high every slice runs on its shift clock, and the top and its APB side on
+  // scan_clk_a. core_clk keeps toggling, so a slice left on it loses the top's requests.
+  task automatic check_shift_clocks();
+    int rings [SLICES];
+
+    select_shift_clocks(1);
+    regs.check(ADDR_ID);
+    for (int s = 0; s < SLICES; s++) begin
+      rings[s] = 256 * s + 50 + s;
+      regs.check(ADDR_DROP_DISABLED + 16'(16 * s));
+      regs.check(ADDR_DROP_FULL + 16'(16 * s));
+      regs.write_context(rings[s], ring_context(rings[s], 4, 7, 7));
+      regs.check_pair(ADDR_RING_CTX + 16'(8 * rings[s]));
+      regs.check_ring_state(rings[s]);
+    end
+    select_shift_clocks(0);
+
+    // Rings created on the shift clocks take events on core_clk
+    for (int s = 0; s < SLICES; s++) begin
+      regs.map_queue(s % 2, 1100 + s, rings[s]);
+      send(s % 2, 1100 + s, 3);
+    end
+    wait_drain();
+    for (int s = 0; s < SLICES; s++)
+      regs.check_ring_state(rings[s]);
+    regs.check_counters();
+  endtask
+
   // REGISTERS
   task automatic test_apb();
     logic [15:0] unlisted [$];
@@ -1692,6 +1743,9 @@ module braintree_cqm_tb;
     if (!rdata[0])
       sb.fail("FENCE is not done on an idle block");
     regs.check(ADDR_FENCE);
+
+    // Slices on the shift clocks
+    check_shift_clocks();
   endtask
 
   // MAIN
