@@ -38,8 +38,8 @@ commit cb486be for the layouts and the sign-off configuration of both levels
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; every chain flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
 | Slice utilization | 53% | 52.8% at floorplan | `make floorplan-cqm_slice` |
 | Die | about 390 x 194 um, near 2:1 | 389.66 x 193.05 um (2.02:1); slice 63.50 x 128.52 um | `make floorplan-LEVEL` |
-| Coverage | 90% of lines and branches | top 99.5% and 98.7%; slice 100% and 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 29 and 19 with its slice-level bench | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% (98.4% of branches by the top-level bench alone) | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 26 and 17 by the top-level bench alone, as a release counts, and 29 and 19 with its slice-level bench | sign-off `mutants` |
 
 Cell counts after synthesis are 15,448 for a slice (5,778 flops) and 27,263
 for the top's own logic (9,545 flops). They replace the planned 22,000 and
@@ -84,8 +84,7 @@ Open:
 - The project's shift IR check feeds the top at all its M9 straps, not at
   the bumps that sign-off uses, so it reads the top's share low.
 - The rows of `signoff/pending`: the planned cell counts of the locked
-  limits, which misstate the specification, and the slice's mutant score
-  without its slice-level bench.
+  limits, which misstate the specification.
 
 ## Building and testing
 
