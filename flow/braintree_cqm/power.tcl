@@ -5,8 +5,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 
-# The mesh on M8 and M9 has straps of each net at half the bump pitch, VDD and
-# VSS half a strap pitch apart; the bumps sit on every other crossing.
+# The mesh on M8 and M9 has straps of each net at an eighth of the bump pitch,
+# VDD and VSS half a strap pitch apart; the bumps sit on every eighth crossing.
 # M7 straps run over everything and land on the slices' M6 pins.
 set mesh_spacing [expr {$mesh_pitch / 2 - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9

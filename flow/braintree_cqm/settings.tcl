@@ -82,12 +82,14 @@ set m7_width 0.544
 set m7_spacing 0.256
 set m7_pitch 10.8
 set bump_pitch 50.0                      ;# VDD and VSS bumps each
-# Mesh straps of each net every 25 um, 2 um wide (the layers' widest), under
-# bumps every 50 um: with one 1.6 um strap a net per bump pitch the sign-off
-# IR run, fed at the bumps, read 2.83% on VDD at the south edge and 2.08% on
-# VSS at the north edge, against the top's 2.0%. M8 and M9 carry power only.
+# Mesh straps of each net every 6.25 um, 2 um wide (the layers' widest) and
+# 1.125 um apart (the rule asks 1.0), under bumps every 50 um: the pitch must
+# divide the bump pitch so that every bump lands on a strap of its net. With
+# straps every 25 um the sign-off IR run, fed at the bumps, read 2.78% on VDD
+# and 2.81% on VSS against the top's 2.0%, over a third of it in M8 and M9.
+# M8 and M9 carry power only.
 set mesh_width 2.0
-set mesh_pitch 25.0
+set mesh_pitch 6.25
 
 # ROUTING
 
