@@ -69,6 +69,7 @@ signoff:
 	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) ir-total || status=1; \
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	exit $$status
@@ -101,6 +102,34 @@ ir-breakdown: scripts/ir_breakdown scripts/ir_grid.tcl
 	done
 
 .PHONY: ir-breakdown
+
+# Functional IR of both levels added, from their sign-off reports, at the
+# workload's power and at 1.25 times it.
+IR_TOTAL_REPORTS ?= build/signoff/cqm_slice/report.json build/signoff/braintree_cqm/report.json
+IR_TOTAL_FAULT_DIR := build/ir_total_fault
+ir-total: scripts/ir_total
+	scripts/ir_total $(IR_TOTAL_REPORTS)
+
+# Each planted input must fail with its own message.
+ir_total_fails = if scripts/ir_total $(2) > $(IR_TOTAL_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "ir_total passed $(3)"; exit 1; fi; \
+	grep -Eq '^FAIL ir_total: $(4)' $(IR_TOTAL_FAULT_DIR)/$(1).log \
+	  || { echo "ir_total failed $(3) for another reason:"; cat $(IR_TOTAL_FAULT_DIR)/$(1).log; exit 1; }; \
+	echo "ir_total fails as expected on $(3)"
+
+ir-total-fault: scripts/ir_total
+	@mkdir -p $(IR_TOTAL_FAULT_DIR)
+	set -- $(IR_TOTAL_REPORTS); slice=$$1; top=$$2; dir=$(IR_TOTAL_FAULT_DIR); \
+	$(call ir_total_fails,missing,$$slice $$dir/none.json,a missing report,cannot read); \
+	sed 's|"drop/VSS"|"drop/VSX"|' $$top > $$dir/no_vss.json; \
+	$(call ir_total_fails,no_vss,$$slice $$dir/no_vss.json,a report without a VSS drop,.*no drop/VSS item); \
+	sed 's|"text": "\([0-9.]*\) % (at most|"text": "\1 percent (at most|' $$top > $$dir/unread.json; \
+	$(call ir_total_fails,unread,$$slice $$dir/unread.json,an unread drop line,.*cannot read item); \
+	sed 's|"text": "[0-9.]* % (at most|"text": "2.3 % (at most|' $$top > $$dir/over.json; \
+	$(call ir_total_fails,over,$$slice $$dir/over.json,a top drop of 2.3%,.* over 3.0%); \
+	$(call ir_total_fails,twice,$$slice $$slice,the slice's report twice,both reports are of)
+
+.PHONY: ir-total ir-total-fault
 
 clean:
 	rm -rf build/*
