@@ -5,19 +5,19 @@ braintree_cqm,bench_load_done_ns,17569
 braintree_cqm,bench_single_ring_events_per_kcycle,1002
 braintree_cqm,bench_stream_end_ns,21570
 braintree_cqm,bench_uncontended_latency_cycles,11
-braintree_cqm,cell_area_um2,7858.87
+braintree_cqm,cell_area_um2,7965.72
 braintree_cqm,core_area_um2,74847.9
 braintree_cqm,die_area_um2,75224.6
-braintree_cqm,excepted_endpoints,3184
+braintree_cqm,excepted_endpoints,3196
 braintree_cqm,exceptions,16
-braintree_cqm,hold_slack_ns,0.020333
+braintree_cqm,hold_slack_ns,0.019661
 braintree_cqm,max_delays_ns,9
 braintree_cqm,period_ns,1
-braintree_cqm,power_mw,189.421
-braintree_cqm,setup_slack_ns,0.003282
+braintree_cqm,power_mw,189.658
+braintree_cqm,setup_slack_ns,0.008075
 braintree_cqm,synth_cells,27295
 braintree_cqm,timed_endpoints,42837
-braintree_cqm,wire_length_um,898842
+braintree_cqm,wire_length_um,890187
 cqm_slice,bench_cycles,22733
 cqm_slice,bench_dual_slice_events_per_kcycle,2000
 cqm_slice,bench_load_done_ns,17569
