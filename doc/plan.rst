@@ -720,20 +720,25 @@ The slice's current runs a short way in the slice grid before it reaches a top
 strap, while the top's mesh carries the current of all four slices from the
 bumps, including the 40 mW of the slice row's SRAMs (estimate). A split of 1.9%
 and 0.5% failed. With one feed point per bump, the SRAM power of the slice row
-alone gave about 2.5% at the top. We widen the top's mesh over the slice row
-and model each bump as below.
+alone gave about 2.5% at the top. We widen the top's mesh over the whole die,
+the slice row included, and model each bump as below.
 
-The mesh has straps of each net every 25 um on M8 and M9, 2 um wide (the
-layers' widest), VDD and VSS 12.5 um apart. The bumps of each net stand 50 um
-apart in both directions, on every other crossing of that net's straps, so
-each VSS bump sits 12.5 um west and 12.5 um south of a VDD bump. Over the die
-that is 32 bumps of each net. (A first mesh with one 1.6 um strap of each net
-every 50 um read 2.83% of drop at the die's south edge in the sign-off IR
-run.) Each bump feeds its M9 strap at five points spread over
-12 um under its pad, and the sign-off configuration lists those points as
-sources (``signoff/braintree_cqm.bumps.toml``, which ``scripts/bump_sources``
-writes from the top's grid and ``make signoff`` checks against it). A single
-point per bump would put the current of a whole pad into one via stack and
+The mesh has straps of each net every 6.25 um on M8 and M9, 2 um wide (the
+layers' widest), VDD and VSS 3.125 um apart, which leaves 1.125 um between
+them against the layers' 1.0 um rule. The pitch divides the bump pitch, so
+every bump lands on a crossing of its own net's straps. The bumps of each net
+stand 50 um apart in both directions, on every eighth crossing, and each VSS
+bump sits 21.875 um east and 21.875 um north of a VDD bump, the VSS crossing
+nearest half a bump pitch away. Over the die that is 32 bumps of each net.
+Earlier meshes fell short in the sign-off IR run: one 1.6 um strap of each
+net every 50 um read 2.83% of drop at the die's south edge, and 2 um straps
+every 25 um read 2.78% on VDD and 2.81% on VSS at the slices' supply pins,
+over a third of it in M8 and M9 (``runs/closure.rst``). Each bump feeds its
+M9 strap at five points spread over 12 um under its pad, and the sign-off
+configuration lists those points as sources
+(``signoff/braintree_cqm.bumps.toml``, which ``scripts/bump_sources`` writes
+from the top's grid and ``make signoff`` checks against it). A single point
+per bump would put the current of a whole pad into one via stack and
 overstate the drop around it.
 
 Clocking
