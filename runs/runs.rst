@@ -121,3 +121,103 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 47,499 (cells 7,728, SRAMs and slices 39,771, sign-off)
      - `first_full_pass.rst`
+   * - grid trial, unchanged settings
+     - ``braintree_cqm``
+     - grid rebuilt on the first pass's layout; power and IR only: 2.78% VDD, 2.81% VSS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - grid trial, M7 straps 1.088 um
+     - ``braintree_cqm``
+     - power and IR only: 2.57% VDD, 2.66% VSS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - grid trial, mesh 10 um
+     - ``braintree_cqm``
+     - power and IR only: 1.88% VDD, 1.98% VSS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - grid trial, mesh 10 um and M7 5.4 um
+     - ``braintree_cqm``
+     - power and IR only: 1.45% VDD, 1.53% VSS; a layout built with it missed flat setup by 10.1 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - grid trial, mesh 10 um and M7 5.4 um over the slices
+     - ``braintree_cqm``
+     - power and IR only: 1.51% VDD, 1.60% VSS; a layout built with it missed setup by 10.8 ps after its ECO
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - grid trial, mesh 6.25 um
+     - ``braintree_cqm``
+     - cut off with the machine; not read
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `closure.rst`
+   * - clean checkout, mesh 6.25 um, commit 5a4632a
+     - ``cqm_slice``
+     - final, GDS, views; SIGNOFF PASS
+     - +34.9 (sign-off, both modes)
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 4,721 (cells 3,457, SRAMs 1,264, sign-off)
+     - `closure.rst`
+   * - clean checkout, mesh 6.25 um, commit 5a4632a
+     - ``braintree_cqm``
+     - ECO, GDS; every check passed, IR failed on its open row alone (1.51%)
+     - +8.1 (sign-off, both modes, against the slice's views)
+     - 0
+     - +19.7 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 47,737 (cells 7,966, SRAMs and slices 39,771, sign-off)
+     - `closure.rst`
+   * - make signoff, clean checkout, commit e2da8bd
+     - ``cqm_slice``
+     - final, GDS, views; SIGNOFF PASS; release PASS
+     - +34.9 (sign-off, both modes)
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 4,721 (cells 3,457, SRAMs 1,264, sign-off)
+     - `closure.rst`, `handoff.rst`
+   * - make signoff, clean checkout, commit e2da8bd
+     - ``braintree_cqm``
+     - ECO, GDS; SIGNOFF PASS; release PASS; IR 1.51%
+     - +8.1 (sign-off, both modes, against the slice's views)
+     - 0
+     - +19.7 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 47,737 (cells 7,966, SRAMs and slices 39,771, sign-off)
+     - `closure.rst`, `handoff.rst`

@@ -1,0 +1,129 @@
+========
+Hand-off
+========
+
+These are the results of the final netlists and the hand-off views of both
+levels. Each was made on this machine in a clean checkout of commit
+``e2da8bd``, by ``make signoff SIGNOFF_ARGS=--record`` and the steps after it
+on the same build, with the tools in ``tools/README.rst``. Both levels gave
+SIGNOFF PASS in that run::
+
+    SIGNOFF PASS cqm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS braintree_cqm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a checkout that has no locked copy beside it to
+compare with. The limits files are the locked ones, copied unchanged.
+
+Functional IR drop
+==================
+
+Each level's sign-off run computes its power over the workload window of the
+bench (17,569 to 21,570 ns, slices 0 and 1 each taking an event every cycle)
+at TT and its static drop from that. The top counts each of its four slices
+at the slice's own 33.86 mW and is fed at the points of its 32 bumps a net.
+Drop scales with current, so the figure at 1.25 times the workload's power is
+1.25 times the drop. ``make ir-total`` adds the levels::
+
+    rail       cqm_slice  braintree_cqm  added  x1.25  limit
+    VDD           0.315%         1.507%  1.822% 2.277% 3.0%
+    VSS           0.313%         1.511%  1.824% 2.280% 3.0%
+      cqm_slice VDD: 2.2 mV at u_state0.u_ram (58.892, 22.56)
+      cqm_slice VSS: 2.19 mV at u_state0.u_ram (58.892, 22.176)
+      braintree_cqm VDD: 10.5 mV at u_slice0 (83.592, 94.534)
+      braintree_cqm VSS: 10.6 mV at u_slice1 (157.896, 94.15)
+    PASS ir_total: 2.280% at 1.25 times the workload's power, within 3.0%
+
+The slice's worst point and the top's worst point are not above each other,
+so the sum is on the safe side. The SRAMs count at the specification's
+estimated power, so every figure here is an estimate.
+
+Shift IR drop
+=============
+
+``make shift-ir`` simulates 330 shift cycles of random fill through the final
+netlists of both levels, counts each stagger group's toggles within its own
+half period, and runs the drop of each level with the top fed at the same
+bump points as sign-off::
+
+    group A: 10 half periods, toggles mean 44644, worst 45295 from 1685000 ps for 2500 ps
+    group B: 9 half periods, toggles mean 17468, worst 17748 from 1682500 ps for 2500 ps
+    window A VDD: top 0.38% + u_slice0 0.10% = 0.47% (3.3 mV)
+    window A VSS: top 0.39% + u_slice2 0.09% = 0.48% (3.3 mV)
+    window B VDD: top 0.38% + u_slice1 0.08% = 0.46% (3.2 mV)
+    window B VSS: top 0.38% + u_slice3 0.08% = 0.46% (3.2 mV)
+    PASS shift_ir: both windows and rails within 3.0%
+
+Shift and BIST simulations
+==========================
+
+The simulator runs the netlists written from each level's signed-off
+database (the slice's final stage, the top's ECO stage) with the kit's cell
+models and the project's SRAM models, from an unknown start state::
+
+    PASS bist build/sims/bist/final: 15 SRAMs
+    PASS shift build/sims/shift/cqm_slice_final: 19 chains flushed, 304 to 305 flops, 2 inverting, 369 shift cycles
+    PASS shift build/sims/shift/braintree_cqm_final: 107 chains flushed, 304 to 308 flops, 17 inverting, 372 shift cycles
+    PASS reset build/sims/reset/final: 8 control outputs known through 2657 core cycles
+
+The top's shift run covers its own 31 chains and the four slices' 76 through
+the top's ports. BIST ran March C- on all 15 SRAMs and read ``BIST_FAIL`` as
+zero. The simulations carry no cell delays, so they check function only.
+
+Planted faults
+==============
+
+Each of the project's own checks was run once more on a bad input made from
+the final databases, and each failed with the message it should give
+(``make SIM_STAGE=final sim-faults``, ``make STAGE=final analysis-faults``,
+``make ir-total-fault``)::
+
+    FAIL reset build/sims/fault/reset: 1 of 9 checks, see build/sims/fault/reset/sim.log
+    FAIL shift build/sims/fault/shift: 1 of 19 chains, see build/sims/fault/shift/sim.log
+    FAIL bist build/sims/fault/bist: pass bit 0, BIST_FAIL 00000800, see build/sims/fault/bist/sim.log
+    FAIL flat_timing: func fast top_to_slice hold: worst -206.4 ps, 109 endpoints
+    FAIL flat_timing: missing input build/analysis/final/fault/netlist/cqm_slice.spef
+    FAIL shift_ir: cannot read bump points build/analysis/final/fault/shift_ir/missing.bumps.toml: No such file or directory
+    FAIL shift_ir: build/analysis/final/fault/shift_ir/no_vss.bumps.toml: no bump point for VSS
+    FAIL SLVT share 39.1% is over 35%
+    ir_total fails as expected on a top drop of 2.3%
+
+The planted faults are a floating ``rx_cmpl_ready``, a chain with a bypassed
+flop, a stuck bit in slice 2's ``u_state1`` SRAM, slice 2 clocked 200 ps
+late, a missing parasitics file, a slice with no activity, missing, broken
+and VSS-less bump files and a VDD point on a VSS strap, an SLVT-heavy count,
+and for the IR sum a missing report or rail, an unread line, a drop over the
+limit and one level twice. All three targets ended with exit status 0.
+
+Hand-off views
+==============
+
+``make handoff`` built all 27 files of both levels in 66 s::
+
+    handoff: 27 files in build/handoff
+
+The README lists the files. None of them is committed.
+
+Release 1.0
+===========
+
+After ``make signoff`` and the steps above, ``signoff run --release`` ran on
+each level in the same checkout, one after the other, with its own output
+folder. The release bars leave the slice's own bench out of the slice's
+mutant score, compare the recorded figures with ``runs/signoff.csv`` and fail
+on any open item::
+
+    SIGNOFF PASS cqm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+    control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+    SIGNOFF PASS braintree_cqm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+``signoff/pending`` was empty. Commit ``e2da8bd`` is tagged ``v1.0``.
+
+What was not run
+================
+
+- Timing of the hand-off views against each other (the top's Liberty model
+  against its own sign-off) was not compared.
+- No simulation with cell delays was run on the final netlists.
+- The drop of the SRAMs themselves is not modelled. They count at their
+  estimated power, with no view of their own grid.
