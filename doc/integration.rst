@@ -38,6 +38,9 @@ edges on M5 and M7, the two layers mixed within each bus. Each pin is
 its layer (0.024 um on M4 and M5, 0.032 um on M6 and M7). The east edge has no
 pins. The positions below are those of the layout in the first full pass, read
 from the top's DEF after its ECO stage, which gives each pin's exact place.
+The pins are placed by the floorplan script, whose pin settings have not
+changed since, so the final layout (commit e2da8bd) is built with the same
+placement rules; its own DEF was not compared pin by pin.
 
 .. list-table:: Signal pins by side
    :header-rows: 1
@@ -241,9 +244,28 @@ budget so that the paths through them stay timed.
 
 Because the budgets count from the mean arrival at the port registers, a
 chip-level budget for a port must add the insertion delay of the clock tree
-inside the block. The first full pass records that delay for ``scan_clk_a``
-only (492 ps at SS, skew 32.6 ps). The ``core_clk`` figure must be read from
-the top's timing.
+inside the block. The top's final sign-off run (commit e2da8bd) reports the
+clock arrival at the top's registers below, with a clock skew of 27.5 ps.
+
+.. list-table:: Clock arrival inside the top, final sign-off run (ps)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 500
+     - 376
+     - 306
+   * - ``apb_clk``
+     - 124
+     - 91
+     - 73
+   * - ``scan_clk_a``
+     - 513
+     - 386
+     - 315
 
 Test
 ====
@@ -326,8 +348,8 @@ come first, then 19 chains of each slice in slice order.
 Every flop is on a chain apart from the six flops of the three reset
 synchronizers. No chain changes shift clock, so there are no lockup latches.
 The longest chain holds 308 flops. The floorplan check counted these chains
-and their lengths, and the shift simulation of the first full pass flushed
-all chains of both levels.
+and their lengths, and the shift simulation on the final netlists flushed
+all 107 chains of the block and the slice's 19 (commit e2da8bd).
 
 Shift is staggered so that fewer flops switch on one edge. Neighbouring
 slices are in different groups, so two slices side by side never shift
@@ -471,21 +493,23 @@ Power grid and IR
 =================
 
 VDD and VSS bumps each stand 50 um apart in both directions, 32 of each net
-over the block. Each VSS bump sits 12.5 um west and 12.5 um south of a VDD
-bump. In the layout of the first full pass the VDD bumps are at
-x = 25.432 + 50 i um and y = 25.270 + 50 j um (i = 0 to 7, j = 0 to 3). Each
+over the block. Each VSS bump sits 21.875 um east and 21.875 um north of a
+VDD bump. In the final layout the VDD bumps are at x = 16.057 + 50 i um and
+y = 15.895 + 50 j um, and the VSS bumps at x = 37.932 + 50 i um and
+y = 37.770 + 50 j um (i = 0 to 7, j = 0 to 3). Each
 bump feeds its M9 strap at five points spread over 12 um under its pad, and
 the sign-off IR run takes those points as its sources.
 
-The top's grid is an M8 and M9 mesh fed by the bumps. Each net has straps at
-half the bump pitch on both layers, with VDD and VSS half a strap pitch
-apart, so each bump lands on a crossing of the straps of its net. M7 straps
+The top's grid is an M8 and M9 mesh fed by the bumps. Each net has 2 um
+straps every 6.25 um on both layers, an eighth of the bump pitch, with VDD
+and VSS half a strap pitch apart, so each bump lands on a crossing of the
+straps of its net. M7 straps
 run over the whole block and land on the slices' M6 supply pins, and the
 strips have M1 and M2 rails under M5 and M6 straps. The slice's grid runs
 from M1 rails through M5 straps to M6 straps, and its supply pins are on M6.
 Its M6 straps also run through the band along its north edge that it leaves
-to the top's buses. The plan widens the top's mesh over the slice row. That
-is not built yet, and the top's grid is being reworked now.
+to the top's buses. The dense mesh covers the slice row as well as the
+strips.
 
 The IR limit is 3% per rail at 1.25 times the workload's power. Drop scales
 with current, so this is 2.4% at the power that sign-off computes, and the
@@ -513,8 +537,8 @@ the four slices counts with the power of ``u_slice0``, so the top's IR sees four
 loaded slices.
 
 Every figure below counts the SRAMs at their estimated power or reads them
-from their typical-only views, so each is an estimate. The figures will be
-replaced at release.
+from their typical-only views, so each is an estimate. Each comes from the
+final clean-checkout run on commit e2da8bd (``runs/handoff.rst``).
 
 .. list-table:: Measured power and IR
    :header-rows: 1
@@ -524,40 +548,37 @@ replaced at release.
      - limit
      - run
    * - slice power, workload window
-     - 33.86 mW, 23.88 mW of it the SRAMs' (estimate)
+     - 33.86 mW, 23.88 mW of it the SRAMs'
      -
-     - First full pass (Deciding runs), the slice's whole sign-off run on
-       commit cb486be
+     - the slice's whole sign-off run
    * - slice static IR
-     - 0.31%, 2.2 mV (estimate)
+     - 0.31% on VDD and on VSS, 2.2 mV
      - 0.4%
-     - First full pass (Deciding runs), the slice's whole sign-off run on
-       commit cb486be
+     - the slice's whole sign-off run
    * - top power, workload window
-     - 189.4 mW, 158.0 mW of it the slices' and SRAMs' (estimate)
+     - 189.7 mW, 158.0 mW of it the slices' and SRAMs'
      -
-     - First full pass (Deciding runs), the top's whole sign-off run on
-       commit cb486be
+     - the top's whole sign-off run
    * - top static IR, VDD
-     - 2.78%, 19.5 mV at the centre of ``u_slice1`` (157.896, 94.534) (estimate)
+     - 1.51%, 10.5 mV at the centre of ``u_slice0`` (83.592, 94.534)
      - 2.0%
-     - First full pass (Deciding runs), the top's whole sign-off run on
-       commit cb486be, fed at its 32 bumps a net
+     - the top's whole sign-off run, fed at its 32 bumps a net
    * - top static IR, VSS
-     - 2.81%, 19.7 mV at the centre of ``u_slice0`` (83.592, 94.150) (estimate)
+     - 1.51%, 10.6 mV at the centre of ``u_slice1`` (157.896, 94.150)
      - 2.0%
-     - First full pass (Deciding runs), the top's whole sign-off run on
-       commit cb486be, fed at its 32 bumps a net
-   * - top static IR, M7 straps doubled to 1.088 um
-     - 2.57% VDD, 2.66% VSS (estimate)
-     - 2.0%
-     - First full pass (Deciding runs), a power and IR run on a trial build
-       from commit 12052cb, not committed
-   * - shift IR, both levels added
-     - 0.70% in window A on VDD, top 0.62% and slice 2 0.09% (estimate)
+     - the top's whole sign-off run, fed at its 32 bumps a net
+   * - both levels added, at the workload's power
+     - 1.82% on VDD and on VSS
+     - 2.4%
+     - ``make ir-total``
+   * - both levels added, at 1.25 times the workload's power
+     - 2.28% on VDD and on VSS
      - 3.0%
-     - First full pass (Deciding runs), the shift IR check on the final
-       netlists of commit cb486be, with the top fed at all its M9 straps
+     - ``make ir-total``
+   * - shift IR, both levels added, worst window and rail
+     - 0.48%, window A on VSS (top 0.39%, ``u_slice2`` 0.09%)
+     - 3.0%
+     - ``make shift-ir``, the top fed at the same bump points
 
 SRAMs
 =====
@@ -602,24 +623,12 @@ C- on all 15.
 What stays open
 ===============
 
-The slice is signed off. The top is not, and the following items are open:
+Both levels are signed off. These limits of the hand-off remain:
 
-- The top's static IR misses its 2.0% share with 2.78% on VDD and 2.81% on
-  VSS. The worst nodes are the slices' centres, where the run seems to take a
-  slice's current, which was not checked. M7 straps of twice the width
-  lowered it only to 2.57% and 2.66%, so their width is not the main limit.
-  The wider mesh over the slice row that the plan calls for is not built yet.
-- The project's shift IR check feeds the top at all its M9 straps instead of
-  at the bump points that sign-off uses, so its top share reads low.
-- The sign-off command was not run end to end from a clean checkout. Its
-  steps were run one by one on the same build.
-- The mutant score of the slice counts a slice-level bench that a release
-  run leaves out. With the top-level bench alone the slice caught 25 of 30
-  mutants when last counted, and the limit is 26.
-- The locked sign-off limits hold planned cell counts of 44,000 for the
-  slice and 34,000 for the top, twice the first estimates of 22,000 and
-  17,000 that the plan gives (now about 15,500 and 27,300). Only the keeper
-  of the lock can change them.
-
-The flow writes an abstract and timing views for the slice only. None exist
-yet for the top.
+- Every power, IR and timing figure through an SRAM is an estimate, because
+  the kit's SRAMs have typical-only views and no power model.
+- The three SPEF files carry one extraction under each corner's name, since
+  the kit's RC rules hold a single process model.
+- The top's timing model leaves out exceptions given with ``-to`` or
+  ``-through``, so it may be tighter than the constraints on such paths.
+- There is no capture mode. Sign-off times the functional and shift modes.

@@ -11,13 +11,18 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: not signed off.** The slice is signed off (`SIGNOFF PASS`). The top
-went through a whole sign-off run in both modes and fails one check, IR drop
-(2.78% against 2.0%), which stands in `signoff/pending`. The RTL is frozen at
-commit 465dfa2, with the outline below. The figures come from the runs
-recorded in [runs/first_full_pass.rst](runs/first_full_pass.rst), made on
-commit cb486be for the layouts and the sign-off configuration of both levels
-(the top's crossing entries as completed in the commit after it).
+**Status: signed off at both levels.** One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit e2da8bd gave `SIGNOFF PASS` on `cqm_slice` and
+on `braintree_cqm`, and every one of the project's own checks passed on the
+final netlists. Release 1.0 is that commit: after the make run, `signoff run --release` on
+each level in the same checkout gave `SIGNOFF PASS` with the release bars, and
+the commit is tagged `v1.0`. The RTL is frozen at commit 465dfa2, with the
+outline below. Every figure in this file comes from that run and the steps
+after it on the same build, recorded in [runs/closure.rst](runs/closure.rst)
+and [runs/handoff.rst](runs/handoff.rst), unless its row says otherwise.
+Figures that rest on the SRAMs' typical-only views or their estimated power
+are marked as estimates. The commits after e2da8bd add only these records,
+the documents and the layout picture of that run.
 
 ## Targets and results
 
@@ -26,63 +31,64 @@ commit cb486be for the layouts and the sign-off configuration of both levels
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Slice sign-off | SIGNOFF PASS | PASS, 27 checks | whole `signoff run`, recorded |
-| Top sign-off | SIGNOFF PASS | FAIL: IR drop; crossings passed after its entries were completed | whole `signoff run`, recorded; `--only crossings` |
-| Setup at SS | slack at least 0 | slice +34.9 ps; top +3.3 ps (against the slice's views) | sign-off `slack`, both modes |
-| Hold at FF | slack at least 0 | slice +10.1 ps; top +20.3 ps | sign-off `slack`, both modes |
-| Flat timing across the levels | slack at least 0 | func setup +0.5 ps (SS), hold +12.2 ps (FF); shift top to slice hold +57.6 ps (FF) | `make flat-timing` |
-| Static IR, functional | top 2.0%, slice 0.4% at the workload's power | top 2.78% (VDD), 2.81% (VSS): **miss**; slice 0.31% | sign-off `ir`, top fed at its bumps |
-| Static IR, shift | 3% for both levels added | 0.70% (window A, VDD) | `make shift-ir` |
+| Slice sign-off | SIGNOFF PASS | PASS, 27 checks; release PASS, 28 | whole `signoff run`, recorded; `--release` |
+| Top sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
+| Setup at SS | slack at least 0 | slice +34.9 ps; top +8.1 ps (against the slice's views) | sign-off `slack`, both modes |
+| Hold at FF | slack at least 0 | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
+| Flat timing across the levels | slack at least 0 | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
+| Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.51% (VDD and VSS); slice 0.31% (estimates) | sign-off `ir`, top fed at its bumps |
+| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.28% (VSS; VDD 2.28%) (estimate) | `make ir-total` |
+| Static IR, shift | 3% for both levels added, per stagger group | 0.48% (window A, VSS) (estimate) | `make shift-ir`, top fed at its bumps |
 | Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | sign-off `routing`, `drc` |
-| SLVT share | at most 35% of cells | 3.0% overall (slice 0.9%, top 6.1%) | `make slvt-share` |
-| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; every chain flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
-| Slice utilization | 53% | 52.8% at floorplan | `make floorplan-cqm_slice` |
-| Die | about 390 x 194 um, near 2:1 | 389.66 x 193.05 um (2.02:1); slice 63.50 x 128.52 um | `make floorplan-LEVEL` |
-| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% (98.4% of branches by the top-level bench alone) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 26 and 17 by the top-level bench alone, as a release counts, and 29 and 19 with its slice-level bench | sign-off `mutants` |
+| SLVT share | at most 35% of cells | 2.8% overall (slice 0.9%, top 5.5%) | `make slvt-share` |
+| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; all 107 chains of the block flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
+| Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | sign-off `goals` |
+| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 26 and 17 by the top-level bench alone in the release run (29 and 19 with its own bench) | sign-off `mutants` |
 
-Cell counts after synthesis are 15,448 for a slice (5,778 flops) and 27,263
-for the top's own logic (9,545 flops). They replace the planned 22,000 and
-17,000, as the plan explains.
+Placed cells are 20,947 for a slice and 59,554 for the top's own logic, 143,342
+in all with the four slices; 15,448 and 27,295 after synthesis.
 
 ## Frozen RTL and outline
 
 The RTL is frozen as of commit 465dfa2; the outline for the die-area goal is
-fixed with it: die 389.664 x 193.050 um, slice 63.504 x 128.520 um, slice
-utilization 52.8% (`doc/plan.rst`, RTL freeze and fixed outline).
+fixed with it: die 389.664 x 193.050 um, slice 63.504 x 128.520 um
+(`doc/plan.rst`, RTL freeze and fixed outline).
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/plan.rst`), interface (`doc/interface.rst`) and review
-  table (`doc/design_review.rst`, DR-01 to DR-29).
+- Specification (`doc/plan.rst`), interface (`doc/interface.rst`), review
+  table (`doc/design_review.rst`) and integration notes
+  ([doc/integration.rst](doc/integration.rst)).
 - RTL of both levels, reference model and the self-checking testbench; RTL
   freeze.
-- Both levels through scan, clock trees, routing, GDS and an ECO stage; the
-  slice's abstract and per-corner timing views; chain definitions written
-  with each stitched layout (`build/LEVEL/gpl/LEVEL.chains`).
-- The slice's whole sign-off run: SIGNOFF PASS, recorded in `runs/signoff.csv`.
-- The top's whole sign-off run in both modes, recorded: 27 checks pass, IR
-  fails, and crossings, which failed on two entries there, passed in a run of
-  its own once those were completed.
-- The project's own checks on the final netlists, each seen to fail once on
-  a bad input: flat timing, shift simulation through every chain at both
-  levels, four-state reset simulation, BIST simulation, SLVT share, shift IR,
-  the floorplan and chain checks at both levels.
-- Coverage in CI (`make test`).
+- Both levels through scan, clock trees, routing, GDS and an ECO stage, and
+  their whole sign-off runs: SIGNOFF PASS, recorded in `runs/signoff.csv`.
+- The top's IR drop, which missed at 2.78% with a 25 um mesh, at 1.51% with
+  M8 and M9 straps every 6.25 um a net ([runs/closure.rst](runs/closure.rst)).
+- The project's own checks on the final netlists, each seen to fail on a
+  bad input: flat timing, shift simulation through every chain at both
+  levels, four-state reset simulation, BIST simulation of all 15 SRAMs, SLVT
+  share, shift IR fed at the bumps, both levels' functional IR added, and the
+  floorplan and chain checks.
+- The hand-off views of both levels (`make handoff`, below).
 
-Open:
-- Top IR drop: 2.78% on VDD and 2.81% on VSS against 2.0%, worst at the slices'
-  supply pins (each slice's centre), with each slice's own power counted. A
-  trial with the top's M7 straps doubled in width read 2.57% and 2.66%, so
-  their width is not the main limit; the plan's widened mesh over the slice
-  row is not built yet (`signoff/pending`).
-- `make signoff` was not run end to end from a clean checkout in this pass:
-  its steps were run one by one on this machine's build (the layouts, both
-  whole sign-off runs, the simulations and analyses); CI's `make test` was
-  run from a clean clone.
-- The project's shift IR check feeds the top at all its M9 straps, not at
-  the bumps that sign-off uses, so it reads the top's share low.
+Open, and known weaknesses:
+- Power, IR and every timing figure through an SRAM are estimates: the kit's
+  SRAMs have typical-only views and no power model, so their power is the
+  specification's estimate at an access every cycle.
+- The three SPEF files of the hand-off carry one extraction, since the kit's
+  RC rules hold a single process model.
+- `make ir-breakdown` splits the top's VDD drop by layer on the final layout,
+  but stops on VSS, where its grid netlist has a resistor near a feed point
+  that the sign-off run's current file does not list.
+- Mutants that survive the benches (three of the top's 30 and four of its 20
+  in control; four and three of the slice's by the top-level bench alone) are
+  listed with the sign-off run's notes in `runs/closure.rst`. The scores meet
+  their limits, and no survivor was worked through case by case in this pass.
+- The top's timing model leaves out exceptions given with `-to` or
+  `-through`, so it may be tighter than the constraints on such paths.
 
 ## Building and testing
 
@@ -94,18 +100,22 @@ It runs the sign-off command's function checks on both levels (lock, design,
 bench, coverage and mutants), the slice's flow through global placement with
 chain stitching, the equivalence proof of that netlist against the RTL, the
 early constraint checks of both levels and the floorplan check with its
-planted fault. It took 15.5 minutes on this machine from a clean clone, with
-a whole sign-off run beside it.
+planted fault. It took 9.5 minutes on this machine from a clean clone of
+commit e2da8bd, with an empty home folder, beside the layout stages of
+another build.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first) and then the project's own scripts on the final netlists;
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A stage is
-redone when the content of its inputs changes, not their dates.
+redone when the content of its inputs changes, not their dates. From a
+clean checkout of commit e2da8bd it took 56 minutes on this machine.
 
 Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make eco-LEVEL`, `make views-cqm_slice`, `make reset-sim`,
 `make shift-sim-LEVEL`, `make bist-sim`, `make flat-timing`, `make shift-ir`,
-`make slvt-share`, `make check-floorplan-LEVEL`, their `-fault` targets,
+`make slvt-share`, `make ir-total` (both levels' functional IR added),
+`make ir-breakdown` (the top's drop split by layer, with a drop map),
+`make bump-sources`, `make check-floorplan-LEVEL`, their `-fault` targets,
 `make handoff` (below) and `make model` (the Murphi models, outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
@@ -123,7 +133,7 @@ slice's final stage and the top's ECO stage. Those databases and the slice's
 views are read as they stand, so no layout is rebuilt from here, and a missing
 one stops the target. A file is redone when the content of its inputs
 changes, and the target fails unless every file below exists and is not
-empty. It took 86 s on this machine.
+empty. It took 66 s on this machine in the final build.
 
 | file | contents |
 |---|---|
