@@ -37,7 +37,7 @@ the documents and the layout picture of that run.
 | Hold at FF | slack at least 0 | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
 | Flat timing across the levels | slack at least 0 | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
 | Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.51% (VDD and VSS); slice 0.31% (estimates) | sign-off `ir`, top fed at its bumps |
-| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.28% (VSS; VDD 2.28%) (estimate) | `make ir-total` |
+| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.28% on each rail (estimate) | `make ir-total` |
 | Static IR, shift | 3% for both levels added, per stagger group | 0.48% (window A, VSS) (estimate) | `make shift-ir`, top fed at its bumps |
 | Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | sign-off `routing`, `drc` |
 | SLVT share | at most 35% of cells | 2.8% overall (slice 0.9%, top 5.5%) | `make slvt-share` |
