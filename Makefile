@@ -95,7 +95,7 @@ IR_BREAKDOWN_DIR ?= build/ir_breakdown
 ir-breakdown: scripts/ir_breakdown scripts/ir_grid.tcl
 	@mkdir -p $(IR_BREAKDOWN_DIR)
 	for net in VDD VSS; do \
-	  IR_RUN=$(IR_RUN) NET=$$net BUMPS=$(IR_BUMPS) OUT=$(IR_BREAKDOWN_DIR)/$$net.sp \
+	  IR_RUN=$(IR_RUN) NET=$$net OUT=$(IR_BREAKDOWN_DIR)/$$net.sp \
 	    openroad -threads 1 -no_splash -no_init -exit scripts/ir_grid.tcl > $(IR_BREAKDOWN_DIR)/$$net.grid.log 2>&1 \
 	    || { tail -5 $(IR_BREAKDOWN_DIR)/$$net.grid.log; exit 1; }; \
 	  scripts/ir_breakdown $(IR_RUN)/ir $$net $(IR_BREAKDOWN_DIR)/$$net.sp $(IR_BUMPS) $(IR_BREAKDOWN_DIR)/ || exit 1; \

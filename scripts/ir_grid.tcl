@@ -1,7 +1,6 @@
 # Writes a sign-off IR run's grid of one net as a netlist, fed at the bumps.
 set run_dir $::env(IR_RUN)
 set net_name $::env(NET)
-set bumps_file $::env(BUMPS)
 set out_file $::env(OUT)
 file delete $out_file
 
@@ -16,7 +15,6 @@ if {![regexp {set ::so::ohms \[list ([^\]]*)\]} $script -> ohms]} {
 read_db $run_dir/layout/final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
 foreach {layer value} [string map {\" {}} $ohms] {
   [$tech findLayer $layer] setResistance $value
 }
@@ -24,17 +22,17 @@ set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # BUMP FEED
-# The net's M9 pins become plain straps, and a 2 x 2 um pin at each bump point
-# takes their place.
-set channel [open $bumps_file]
-set text [read $channel]
-close $channel
-if {![regexp "\n$net_name = \\\[(\[^\\\]]*(?:\\\[\[^\\\]]*\\\]\[^\\\]]*)*)\n\\\]" $text -> list]} {
-  error "$bumps_file: no list for $net_name"
+# The net's M9 pins become plain straps, and the run's own source boxes take
+# their place. The boxes are copied from the run rather than drawn around the
+# bump points, because the run shifts a box that would overhang a strap's end
+# back onto the strap, and a box left overhanging changes the M9 mesh of the
+# whole net.
+if {![regexp {set ::so::sources \[list ([^\n]*)\]\n} $script -> sources]} {
+  error "$run_dir/ir/$net_name.tcl: no source boxes"
 }
-set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list]
-if {[llength $points] == 0} {
-  error "$bumps_file: no point for $net_name"
+set boxes [regexp -all -inline {\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]} $sources]
+if {[llength $boxes] == 0 || [llength $boxes] / 6 != [regexp -all {\[list "[^"]*" \[list} $sources]} {
+  error "$run_dir/ir/$net_name.tcl: cannot read the source boxes"
 }
 set net [$block findNet $net_name]
 set wire [odb::dbSWire_create $net ROUTED]
@@ -48,14 +46,11 @@ foreach port [$net getBTerms] {
 }
 set port [lindex [$net getBTerms] 0]
 set pin [odb::dbBPin_create $port]
-set m9 [$tech findLayer M9]
-foreach {- x y} $points {
-  set x [expr {round($x * $dbu)}]
-  set y [expr {round($y * $dbu)}]
-  odb::dbBox_create $pin $m9 [expr {$x - $dbu}] [expr {$y - $dbu}] [expr {$x + $dbu}] [expr {$y + $dbu}]
+foreach {- layer x0 y0 x1 y1} $boxes {
+  odb::dbBox_create $pin [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
 $pin setPlacementStatus FIRM
-puts "$net_name: [expr {[llength $points] / 3}] bump points"
+puts "$net_name: [expr {[llength $boxes] / 6}] source boxes"
 
 # The writer stops after the resistors with an error, which is accepted only
 # once the network is in the file.
