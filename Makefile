@@ -101,7 +101,33 @@ ir-breakdown: scripts/ir_breakdown scripts/ir_grid.tcl
 	  scripts/ir_breakdown $(IR_RUN)/ir $$net $(IR_BREAKDOWN_DIR)/$$net.sp $(IR_BUMPS) $(IR_BREAKDOWN_DIR)/ || exit 1; \
 	done
 
-.PHONY: ir-breakdown
+# Planted inputs on VSS against the grid netlist that ir-breakdown wrote, each
+# of which must fail with its own message.
+IR_BREAKDOWN_FAULT_DIR := build/ir_breakdown_fault
+ir_breakdown_fails = if scripts/ir_breakdown $(2) $(IR_BREAKDOWN_FAULT_DIR)/$(1). > $(IR_BREAKDOWN_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "ir_breakdown passed $(3)"; exit 1; fi; \
+	grep -Eq '^FAIL ir_breakdown: $(4)' $(IR_BREAKDOWN_FAULT_DIR)/$(1).log \
+	  || { echo "ir_breakdown failed $(3) for another reason:"; cat $(IR_BREAKDOWN_FAULT_DIR)/$(1).log; exit 1; }; \
+	echo "ir_breakdown fails as expected on $(3)"
+
+# The folder is cleared first, so that no planted file is written through a
+# link into the run's own folder.
+ir-breakdown-fault: scripts/ir_breakdown
+	rm -rf $(IR_BREAKDOWN_FAULT_DIR)
+	mkdir -p $(IR_BREAKDOWN_FAULT_DIR)/unlisted $(IR_BREAKDOWN_FAULT_DIR)/drop
+	run=$$(realpath $(IR_RUN)/ir); grid=$(IR_BREAKDOWN_DIR)/VSS.sp; dir=$(IR_BREAKDOWN_FAULT_DIR); \
+	sed 2d $$run/VSS.current.csv > $$dir/unlisted/VSS.current.csv; \
+	ln -s $$run/VSS.voltage.csv $$run/VSS.tcl $$dir/unlisted/; \
+	$(call ir_breakdown_fails,unlisted,$$dir/unlisted VSS $$grid $(IR_BUMPS),a resistor left out of the run's currents,.*holds resistors that VSS.current.csv does not list); \
+	sed '0,/^R[0-9]* Node_[^ ]* Node_/{//d}' $$grid > $$dir/missing.sp; \
+	$(call ir_breakdown_fails,missing,$$run VSS $$dir/missing.sp $(IR_BUMPS),a resistor left out of the grid,VSS.current.csv: no value for the resistor); \
+	awk -F, -v OFS=, '$$1 == "u_slice1" { $$NF += 0.00002 } 1' $$run/VSS.voltage.csv > $$dir/drop/VSS.voltage.csv; \
+	ln -s $$run/VSS.current.csv $$run/VSS.tcl $$dir/drop/; \
+	$(call ir_breakdown_fails,drop,$$dir/drop VSS $$grid $(IR_BUMPS),u_slice1's run node 0.02 mV off,u_slice1: rebuilt drop .* mV from the run); \
+	sed 's/^VSS = \[/VSS_OLD = [/; s/^VDD = \[/VSS = [/' $(IR_BUMPS) > $$dir/vdd_points.toml; \
+	$(call ir_breakdown_fails,vdd_points,$$run VSS $$grid $$dir/vdd_points.toml,VDD's bump points given for VSS,VSS.tcl: the source box .* does not hold the bump point)
+
+.PHONY: ir-breakdown ir-breakdown-fault
 
 # Functional IR of both levels added, from their sign-off reports, at the
 # workload's power and at 1.25 times it.
