@@ -22,7 +22,9 @@ after it on the same build, recorded in [runs/closure.rst](runs/closure.rst)
 and [runs/handoff.rst](runs/handoff.rst), unless its row says otherwise.
 Figures that rest on the SRAMs' typical-only views or their estimated power
 are marked as estimates. The commits after e2da8bd add only these records,
-the documents and the layout picture of that run.
+the documents, the layout picture and VSS drop map of that run, and a fix
+to `make ir-breakdown` with its planted faults, which read the sign-off run's
+outputs and take no part in sign-off.
 
 ## Targets and results
 
@@ -66,7 +68,8 @@ Closed:
 - Both levels through scan, clock trees, routing, GDS and an ECO stage, and
   their whole sign-off runs: SIGNOFF PASS, recorded in `runs/signoff.csv`.
 - The top's IR drop, which missed at 2.78% with a 25 um mesh, at 1.51% with
-  M8 and M9 straps every 6.25 um a net ([runs/closure.rst](runs/closure.rst)).
+  M8 and M9 straps every 6.25 um a net, split by layer on both rails
+  ([runs/closure.rst](runs/closure.rst)).
 - The project's own checks on the final netlists, each seen to fail on a
   bad input: flat timing, shift simulation through every chain at both
   levels, four-state reset simulation, BIST simulation of all 15 SRAMs, SLVT
@@ -80,9 +83,6 @@ Open, and known weaknesses:
   specification's estimate at an access every cycle.
 - The three SPEF files of the hand-off carry one extraction, since the kit's
   RC rules hold a single process model.
-- `make ir-breakdown` splits the top's VDD drop by layer on the final layout,
-  but stops on VSS, where its grid netlist has a resistor near a feed point
-  that the sign-off run's current file does not list.
 - Mutants that survive the benches (three of the top's 30 and four of its 20
   in control; four and three of the slice's by the top-level bench alone) are
   listed with the sign-off run's notes in `runs/closure.rst`. The scores meet
