@@ -381,8 +381,7 @@ package cqm_ref_model_pkg;
       case (target.kind)
         REG_CONTROL, REG_TIMER_TICK, REG_FENCE: return ERR_NO;
         REG_BIST_START:                         return ERR_EITHER;
-        REG_VEC_BASE:                           return (quiesce || bist_running) ? ERR_EITHER : ERR_NO;
-        REG_RING_CTX, REG_MAP:                  return (quiesce || bist_running) ? ERR_YES : ERR_NO;
+        REG_VEC_BASE, REG_RING_CTX, REG_MAP:    return (quiesce || bist_running) ? ERR_YES : ERR_NO;
         default:                                return ERR_YES;
       endcase
     endfunction
@@ -455,10 +454,8 @@ package cqm_ref_model_pkg;
         end
         REG_VEC_BASE: begin
           value = vec_base[target.index];
-          if (quiesce || bist_running) begin
-            error = ERR_EITHER;
-            mask  = '0;
-          end
+          if (quiesce || bist_running)
+            error = ERR_YES;
         end
         REG_RING_CTX, REG_RING_STATE, REG_MAP: begin
           if (target.kind == REG_RING_CTX) begin
@@ -482,14 +479,8 @@ package cqm_ref_model_pkg;
             mask  = word_mask[63:32];
           end
         end
-        REG_BIST_START: begin
-          error = ERR_EITHER;
-          mask  = '0;
-        end
-        default: begin
-          error = ERR_EITHER;
-          mask  = '0;
-        end
+        REG_BIST_START: value = '0;
+        default:        error = ERR_YES;
       endcase
     endfunction
 

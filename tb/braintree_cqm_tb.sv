@@ -1660,8 +1660,18 @@ module braintree_cqm_tb;
     end
     regs.write(ADDR_CONTROL, 32'd1);
     regs.check(ADDR_CONTROL);
+
+    // Tables closed while quiesced, staging included
+    regs.write(ADDR_VEC_BASE + 16'(4 * funcs[1]), 32'h0000_0123);
+    regs.check(ADDR_VEC_BASE + 16'(4 * funcs[1]));
+    regs.write(ADDR_RING_CTX + 16'(8 * rings[1]), 32'h0000_0001);
+    regs.check(ADDR_MAP_TX + 16'(8 * queues[3]));
     regs.write(ADDR_CONTROL, 32'd0);
     regs.check(ADDR_CONTROL);
+    regs.check(ADDR_VEC_BASE + 16'(4 * funcs[1]));
+    regs.check_pair(ADDR_RING_CTX + 16'(8 * rings[1]));
+    regs.write(ADDR_MAP_TX + 16'(8 * queues[3]) + 16'd4, 32'h0000_0015);
+    regs.check_pair(ADDR_MAP_TX + 16'(8 * queues[3]));
 
     // Address bits 1:0 ignored
     regs.write(ADDR_VEC_BASE + 16'(4 * 3) + 16'd2, 32'h0BAD_F00D);
@@ -1675,8 +1685,11 @@ module braintree_cqm_tb;
       regs.write(read_only[i], 32'hFFFF_FFFF);
     unlisted = '{16'h001C, 16'h0028, 16'h00FC, 16'h0108, 16'h010C, 16'h0140, 16'h0200, 16'h0FFC,
                  16'h1400, 16'h1FFC, 16'h6000, 16'h6004 + 16'(8 * 700), 16'h7FFC};
-    foreach (unlisted[i])
+    foreach (unlisted[i]) begin
       regs.write(unlisted[i], 32'h5555_AAAA);
+      regs.check(unlisted[i]);
+    end
+    regs.check(ADDR_BIST_START);
     regs.check(ADDR_ID);
     regs.check_counters();
     regs.check(ADDR_VEC_BASE);
