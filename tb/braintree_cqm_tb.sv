@@ -1464,6 +1464,85 @@ module braintree_cqm_tb;
     regs.check_ring_state(ring);
   endtask
 
+  // IDLE WHILE ONE SLICE DRAINS
+  // The write ports open a given number of cycles into a STATUS read, so that over the sweep the
+  // read samples every stage of the drain, including the dropped events that only the slice sees.
+  // The last entry is held until the read completes, so idle must read 0 every time.
+  localparam int DRAIN_ENTRIES = 9;
+  localparam int DRAIN_DROPS   = 5;
+  localparam int DRAIN_OFFSETS = 16;
+
+  task automatic idle_during_drain(int slice, int offset);
+    logic [31:0] rdata;
+    bit          error;
+    apb_status_t status;
+    bit          opened;
+    bit          completed;
+    int          start_seen;
+    int          held;
+
+    quiesce_cycle = -1;
+    regs.write(ADDR_CONTROL, 32'd0);
+    set_ready(0, 0, 100);
+    send(0, 1200 + slice, DRAIN_ENTRIES);
+    send(0, 1210 + slice, DRAIN_DROPS);
+    send(0, 1200 + slice);
+    wait_sources();
+    wait_cycles(10);
+    regs.write(ADDR_CONTROL, 32'd1);
+    quiesce_cycle = cycle + QUIESCE_CYCLES;
+
+    start_seen = sb.entries_seen;
+    opened     = 0;
+    status     = APB_DONE;
+    completed  = 0;
+    fork
+      begin
+        regs.access(0, ADDR_STATUS, 0, rdata, error, status);
+        completed = 1;
+      end
+    join_none
+    wait (apb_bus.psel === 1'b1);
+    held = 0;
+    while (!completed) begin
+      next_cycle();
+      held++;
+      if (!opened && held > offset) begin
+        set_ready(100, 100, 100);
+        opened = 1;
+      end
+      if (sb.entries_seen - start_seen >= DRAIN_ENTRIES)
+        set_ready(0, 0, 100);
+    end
+    if (error)
+      sb.fail("STATUS read failed while a slice drained");
+    if (sb.entries_seen - start_seen > DRAIN_ENTRIES)
+      sb.fail($sformatf("slice %0d: the last entry left before the STATUS read completed", slice));
+    if (rdata[STATUS_IDLE] && sb.entries_expected > 0)
+      sb.fail($sformatf("STATUS reads idle while slice %0d still holds an entry (ports opened %0d cycles into the read)",
+                        slice, offset));
+    set_ready(100, 100, 100);
+    wait_drain();
+  endtask
+
+  task automatic check_idle_during_drains();
+    int ring;
+
+    quiesce_cycle = -1;
+    regs.write(ADDR_CONTROL, 32'd0);
+    for (int s = 0; s < SLICES; s++) begin
+      ring = 256 * s + 200;
+      regs.write_context(ring, ring_context(ring, 10, 7, 7));
+      regs.write_context(ring + 1, ring_context(ring + 1, 10, 7, 7, 0, 0));
+      regs.map_queue(0, 1200 + s, ring);
+      regs.map_queue(0, 1210 + s, ring + 1);
+    end
+    for (int s = 0; s < SLICES; s++)
+      for (int offset = 0; offset < DRAIN_OFFSETS; offset++)
+        idle_during_drain(s, offset);
+    regs.check_counters();
+  endtask
+
   // BIST
   task automatic test_bist();
     logic [31:0] rdata;
@@ -1499,6 +1578,7 @@ module braintree_cqm_tb;
     regs.check(ADDR_ID);
     set_ready(100, 100, 100);
     wait_drain();
+    check_idle_during_drains();
 
     polls = 0;
     do begin
