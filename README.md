@@ -44,7 +44,7 @@ the documents and the layout picture of that run.
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; all 107 chains of the block flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
 | Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | sign-off `goals` |
 | Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 16; slice 26 and 17 by the top-level bench alone in the release run (29 and 19 with its own bench) | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench); from the function checks run on commit dd77508, not yet from a clean checkout | sign-off `mutants` |
 
 Placed cells are 20,947 for a slice and 59,554 for the top's own logic, 143,342
 in all with the four slices; 15,448 and 27,295 after synthesis.
@@ -83,10 +83,13 @@ Open, and known weaknesses:
 - `make ir-breakdown` splits the top's VDD drop by layer on the final layout,
   but stops on VSS, where its grid netlist has a resistor near a feed point
   that the sign-off run's current file does not list.
-- Mutants that survive the benches (three of the top's 30 and four of its 20
-  in control; four and three of the slice's by the top-level bench alone) are
-  listed with the sign-off run's notes in `runs/closure.rst`. The scores meet
-  their limits, and no survivor was worked through case by case in this pass.
+- Mutants that survive the benches (three of the top's 30 and three of its 20
+  in control; four and three of the slice's by the top-level bench alone, one
+  and one with its own bench) are worked through in `runs/closure.rst`. The
+  slice's own bench catches five of the slice's, which the top cannot reach.
+  The other eight either change no port under any input sequence or change
+  only a timing that the interface specification leaves open, so no check
+  was written for them. The scores meet their limits.
 - The top's timing model leaves out exceptions given with `-to` or
   `-through`, so it may be tighter than the constraints on such paths.
 
