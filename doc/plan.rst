@@ -1118,8 +1118,9 @@ simulator, and its twelve runs take under 40 seconds together.
        again after a doorbell
      -
    * - ``bist``
-     - start refused under traffic, quiesce, pass on all 15 SRAMs, PSLVERR on
-       tables, tables cleared, traffic after reload
+     - start refused under traffic, quiesce, ``STATUS.idle`` low while a
+       single slice drains, read at every stage of the drain, pass on all 15
+       SRAMs, PSLVERR on tables, tables cleared, traffic after reload
      -
    * - ``apb``
      - all registers, errors, two-word staging, unmapped drops, events to an
