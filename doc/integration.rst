@@ -39,7 +39,7 @@ its layer (0.024 um on M4 and M5, 0.032 um on M6 and M7). The east edge has no
 pins. The positions below are those of the layout in the first full pass, read
 from the top's DEF after its ECO stage, which gives each pin's exact place.
 The pins are placed by the floorplan script, whose pin settings have not
-changed since, so the final layout (commit e2da8bd) is built with the same
+changed since, so the final layout (commits e2da8bd and dae0f18) is built with the same
 placement rules; its own DEF was not compared pin by pin.
 
 .. list-table:: Signal pins by side
@@ -244,7 +244,7 @@ budget so that the paths through them stay timed.
 
 Because the budgets count from the mean arrival at the port registers, a
 chip-level budget for a port must add the insertion delay of the clock tree
-inside the block. The top's final sign-off run (commit e2da8bd) reports the
+inside the block. The top's final sign-off runs (commits e2da8bd and dae0f18) report the
 clock arrival at the top's registers below, with a clock skew of 27.5 ps.
 
 .. list-table:: Clock arrival inside the top, final sign-off run (ps)
@@ -349,7 +349,7 @@ Every flop is on a chain apart from the six flops of the three reset
 synchronizers. No chain changes shift clock, so there are no lockup latches.
 The longest chain holds 308 flops. The floorplan check counted these chains
 and their lengths, and the shift simulation on the final netlists flushed
-all 107 chains of the block and the slice's 19 (commit e2da8bd).
+all 107 chains of the block and the slice's 19 (commits e2da8bd and dae0f18).
 
 Shift is staggered so that fewer flops switch on one edge. Neighbouring
 slices are in different groups, so two slices side by side never shift
@@ -538,7 +538,7 @@ loaded slices.
 
 Every figure below counts the SRAMs at their estimated power or reads them
 from their typical-only views, so each is an estimate. Each comes from the
-final clean-checkout run on commit e2da8bd (``runs/handoff.rst``).
+final clean-checkout runs on commits e2da8bd and dae0f18, which gave the same figures (``runs/handoff.rst``).
 
 .. list-table:: Measured power and IR
    :header-rows: 1

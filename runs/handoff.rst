@@ -4,15 +4,19 @@ Hand-off
 
 These are the results of the final netlists and the hand-off views of both
 levels. Each was made on this machine in a clean checkout of commit
-``e2da8bd``, by ``make signoff SIGNOFF_ARGS=--record`` and the steps after it
+``dae0f18``, by ``make signoff SIGNOFF_ARGS=--record`` and the steps after it
 on the same build, with the tools in ``tools/README.rst``. Both levels gave
 SIGNOFF PASS in that run::
 
-    SIGNOFF PASS cqm_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS braintree_cqm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS cqm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS braintree_cqm: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-``lock`` is not applicable in a checkout that has no locked copy beside it to
-compare with. The limits files are the locked ones, copied unchanged.
+The same steps on a clean checkout of commit ``e2da8bd`` (release 1.0) gave
+the same verdicts, with ``lock`` not applicable there because that checkout
+had no locked copy of the limits beside it. Between the two commits only the
+testbench, the IR breakdown script and the records changed. The layouts came
+out the same, and ``runs/signoff.csv`` was rewritten with every figure
+unchanged, so each figure below holds for both commits.
 
 Functional IR drop
 ==================
@@ -36,6 +40,16 @@ Drop scales with current, so the figure at 1.25 times the workload's power is
 The slice's worst point and the top's worst point are not above each other,
 so the sum is on the safe side. The SRAMs count at the specification's
 estimated power, so every figure here is an estimate.
+
+IR drop by layer
+----------------
+
+``make ir-breakdown`` on this run's outputs split the worst node of each rail
+as ``runs/closure.rst`` gives it, and drew the same two drop maps, byte for
+byte::
+
+    worst: u_slice0 pin centre M6 (83.592, 83.734), run 10.55 mV, rebuilt 10.55 mV (0.00 mV between the feed nodes and the ideal source)
+    worst: u_slice1 pin centre M6 (157.896, 96.310), run 10.57 mV, rebuilt 10.57 mV (0.00 mV between the feed nodes and the ideal source)
 
 Shift IR drop
 =============
@@ -75,49 +89,65 @@ Planted faults
 Each of the project's own checks was run once more on a bad input made from
 the final databases, and each failed with the message it should give
 (``make SIM_STAGE=final sim-faults``, ``make STAGE=final analysis-faults``,
-``make ir-total-fault``)::
+``make ir-total-fault``, ``make ir-breakdown-fault``). Some of the lines::
 
     FAIL reset build/sims/fault/reset: 1 of 9 checks, see build/sims/fault/reset/sim.log
     FAIL shift build/sims/fault/shift: 1 of 19 chains, see build/sims/fault/shift/sim.log
     FAIL bist build/sims/fault/bist: pass bit 0, BIST_FAIL 00000800, see build/sims/fault/bist/sim.log
     FAIL flat_timing: func fast top_to_slice hold: worst -206.4 ps, 109 endpoints
+    FAIL flat_timing: shift fast top_to_slice hold: worst -64.0 ps, 71 endpoints
     FAIL flat_timing: missing input build/analysis/final/fault/netlist/cqm_slice.spef
     FAIL shift_ir: cannot read bump points build/analysis/final/fault/shift_ir/missing.bumps.toml: No such file or directory
     FAIL shift_ir: build/analysis/final/fault/shift_ir/no_vss.bumps.toml: no bump point for VSS
     FAIL SLVT share 39.1% is over 35%
     ir_total fails as expected on a top drop of 2.3%
+    ir_breakdown fails as expected on VDD's bump points given for VSS
 
 The planted faults are a floating ``rx_cmpl_ready``, a chain with a bypassed
 flop, a stuck bit in slice 2's ``u_state1`` SRAM, slice 2 clocked 200 ps
 late, a missing parasitics file, a slice with no activity, missing, broken
 and VSS-less bump files and a VDD point on a VSS strap, an SLVT-heavy count,
-and for the IR sum a missing report or rail, an unread line, a drop over the
-limit and one level twice. All three targets ended with exit status 0.
+for the IR sum a missing report or rail, an unread line, a drop over the
+limit and one level twice, and for the IR breakdown a resistor left out of
+the run's currents or of the grid, a slice node moved by 0.02 mV and the
+wrong rail's bump points. All four targets ended with exit status 0.
 
 Hand-off views
 ==============
 
-``make handoff`` built all 27 files of both levels in 66 s::
+``make handoff`` built all 27 files of both levels in under a minute::
 
     handoff: 27 files in build/handoff
 
 The README lists the files. None of them is committed.
 
-Release 1.0
-===========
+Each of the slice's timing models is written in a session with its corner
+alone loaded, because with several corners loaded the fast model would take
+the slow corner's clock to output and hide hold misses at the top. The
+models of this run differ as they should. For ``wr_valid``, the first row of
+the clock-to-output table reads 275 to 557 ps in the slow model, 205 to
+400 ps in the typical one and 166 to 312 ps in the fast one.
+
+Releases
+========
 
 After ``make signoff`` and the steps above, ``signoff run --release`` ran on
 each level in the same checkout, one after the other, with its own output
 folder. The release bars leave the slice's own bench out of the slice's
 mutant score, compare the recorded figures with ``runs/signoff.csv`` and fail
-on any open item::
+on any open item. On commit ``dae0f18``::
 
-    SIGNOFF PASS cqm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cqm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
     control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
-    SIGNOFF PASS braintree_cqm: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS braintree_cqm: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-``signoff/pending`` was empty. Commit ``e2da8bd`` is tagged ``v1.0``.
+``signoff/pending`` was empty. Commit ``dae0f18`` is release 1.0.1, tagged
+``v1.0.1``. Release 1.0 is commit ``e2da8bd``, tagged ``v1.0``, whose release
+runs passed the same way (28 and 29 checks, with ``lock`` not applicable) and
+caught 16 of the top's 20 mutants in control.
 
 What was not run
 ================

@@ -221,3 +221,23 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 47,737 (cells 7,966, SRAMs and slices 39,771, sign-off)
      - `closure.rst`, `handoff.rst`
+   * - make signoff, clean checkout, commit dae0f18
+     - ``cqm_slice``
+     - final, GDS, views; SIGNOFF PASS; release PASS; same figures as e2da8bd
+     - +34.9 (sign-off, both modes)
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 4,721 (cells 3,457, SRAMs 1,264, sign-off)
+     - `handoff.rst`
+   * - make signoff, clean checkout, commit dae0f18
+     - ``braintree_cqm``
+     - ECO, GDS; SIGNOFF PASS; release PASS; same figures as e2da8bd
+     - +8.1 (sign-off, both modes, against the slice's views)
+     - 0
+     - +19.7 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 47,737 (cells 7,966, SRAMs and slices 39,771, sign-off)
+     - `handoff.rst`

@@ -12,19 +12,20 @@ registers and three SRAMs).
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
 **Status: signed off at both levels.** One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit e2da8bd gave `SIGNOFF PASS` on `cqm_slice` and
+from a clean checkout of commit dae0f18 gave `SIGNOFF PASS` on `cqm_slice` and
 on `braintree_cqm`, and every one of the project's own checks passed on the
-final netlists. Release 1.0 is that commit: after the make run, `signoff run --release` on
-each level in the same checkout gave `SIGNOFF PASS` with the release bars, and
-the commit is tagged `v1.0`. The RTL is frozen at commit 465dfa2, with the
-outline below. Every figure in this file comes from that run and the steps
-after it on the same build, recorded in [runs/closure.rst](runs/closure.rst)
-and [runs/handoff.rst](runs/handoff.rst), unless its row says otherwise.
-Figures that rest on the SRAMs' typical-only views or their estimated power
-are marked as estimates. The commits after e2da8bd add only these records,
-the documents, the layout picture and VSS drop map of that run, and a fix
-to `make ir-breakdown` with its planted faults, which read the sign-off run's
-outputs and take no part in sign-off.
+final netlists. Release 1.0.1 is that commit: after the make run,
+`signoff run --release` on each level in the same checkout gave `SIGNOFF PASS`
+with the release bars, and the commit is tagged `v1.0.1`. It has the RTL,
+constraints, flow and layouts of release 1.0 (commit e2da8bd, tag `v1.0`),
+and the run repeated every figure of release 1.0 exactly. What is new is a
+testbench that catches one more of the top's mutants and the IR breakdown of
+both rails. The RTL is frozen at commit 465dfa2, with the outline below.
+Every figure in this file comes from that run and the steps after it on the
+same build, recorded in [runs/closure.rst](runs/closure.rst) and
+[runs/handoff.rst](runs/handoff.rst), unless its row says otherwise. Figures
+that rest on the SRAMs' typical-only views or their estimated power are
+marked as estimates. The commits after dae0f18 add only these records.
 
 ## Targets and results
 
@@ -33,8 +34,8 @@ outputs and take no part in sign-off.
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Slice sign-off | SIGNOFF PASS | PASS, 27 checks; release PASS, 28 | whole `signoff run`, recorded; `--release` |
-| Top sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 | whole `signoff run`, recorded; `--release` |
 | Setup at SS | slack at least 0 | slice +34.9 ps; top +8.1 ps (against the slice's views) | sign-off `slack`, both modes |
 | Hold at FF | slack at least 0 | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
 | Flat timing across the levels | slack at least 0 | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
@@ -46,7 +47,7 @@ outputs and take no part in sign-off.
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; all 107 chains of the block flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
 | Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | sign-off `goals` |
 | Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench); from the function checks run on commit dd77508, not yet from a clean checkout | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | sign-off `mutants` |
 
 Placed cells are 20,947 for a slice and 59,554 for the top's own logic, 143,342
 in all with the four slices; 15,448 and 27,295 after synthesis.
@@ -112,7 +113,7 @@ another build.
 (slice first) and then the project's own scripts on the final netlists;
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A stage is
 redone when the content of its inputs changes, not their dates. From a
-clean checkout of commit e2da8bd it took 56 minutes on this machine.
+clean checkout of commit dae0f18 it took 50 minutes on this machine.
 
 Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make eco-LEVEL`, `make views-cqm_slice`, `make reset-sim`,
