@@ -105,9 +105,8 @@ It runs the sign-off command's function checks on both levels (lock, design,
 bench, coverage and mutants), the slice's flow through global placement with
 chain stitching, the equivalence proof of that netlist against the RTL, the
 early constraint checks of both levels and the floorplan check with its
-planted fault. It took 9.5 minutes on this machine from a clean clone of
-commit e2da8bd, with an empty home folder, beside the layout stages of
-another build.
+planted fault. It took 9.6 minutes on this machine from a clean clone of
+commit 1368d1c, with an empty home folder.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first) and then the project's own scripts on the final netlists;
