@@ -72,6 +72,7 @@ signoff:
 	$(MAKE) ir-total || status=1; \
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
+	$(MAKE) hold-census || status=1; \
 	exit $$status
 
 # The top's bump feed points for sign-off IR follow its grid: the committed
