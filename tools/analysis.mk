@@ -141,6 +141,39 @@ slvt-share-fault: scripts/cell_count
 	@grep -q -E '^FAIL SLVT share' $(ANALYSIS_FAULT_DIR)/slvt_share.txt
 	rm -f $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
 
-analysis-faults: flat-timing-fault shift-ir-fault slvt-share-fault
+# HOLD BUFFER CENSUS
+# Each level's signed-off database: its cells by kind and by the stage that
+# added them, and its hold buffers by the class of the paths they serve, on
+# sign-off's extraction.
+HOLD_CENSUS_DIR := build/hold_census
+HOLD_CENSUS_STAGES_cqm_slice := cts groute route final
+HOLD_CENSUS_STAGES_braintree_cqm := cts groute route final eco
+hold_census = LEVEL=$(1) STAGES="$(2)" OUT_DIR=$(3) $(ANALYSIS_LAYPNR) -log $(3)/$(1).log scripts/hold_census.tcl > /dev/null
 
-.PHONY: flat-timing flat-timing-fault shift-ir shift-ir-fault slvt-share slvt-share-fault analysis-faults
+hold-census: scripts/hold_census.tcl
+	@mkdir -p $(HOLD_CENSUS_DIR)
+	@for level in cqm_slice braintree_cqm; do \
+	  stages="$(HOLD_CENSUS_STAGES_cqm_slice)"; \
+	  [ $$level = braintree_cqm ] && stages="$(HOLD_CENSUS_STAGES_braintree_cqm)"; \
+	  $(call hold_census,$$level,$$stages,$(HOLD_CENSUS_DIR)) || { grep -E '^(FAIL|Error)' $(HOLD_CENSUS_DIR)/$$level.log; exit 1; }; \
+	  cat $(HOLD_CENSUS_DIR)/$$level.summary.txt; \
+	done
+
+# The census must fail on the slice's clock-tree DEF cut short, and on a
+# stage list that does not end at the signed-off database.
+hold-census-fault: scripts/hold_census.tcl
+	rm -rf $(HOLD_CENSUS_DIR)/fault
+	mkdir -p $(HOLD_CENSUS_DIR)/fault
+	awk '/^COMPONENTS/ { inside = 1 } inside && ++lines > 100 { exit } { print }' build/cqm_slice/cts/cqm_slice.def \
+	  > $(HOLD_CENSUS_DIR)/fault/cts.def
+	if $(call hold_census,cqm_slice,cts=$(HOLD_CENSUS_DIR)/fault/cts.def groute route final,$(HOLD_CENSUS_DIR)/fault); then \
+	  echo "hold_census passed a DEF cut short"; exit 1; fi
+	grep -E '^FAIL hold_census: .*cts.def: [0-9]+ components read of [0-9]+' $(HOLD_CENSUS_DIR)/fault/cqm_slice.log
+	if $(call hold_census,cqm_slice,cts groute route,$(HOLD_CENSUS_DIR)/fault); then \
+	  echo "hold_census passed a stage list without the signed-off stage"; exit 1; fi
+	grep -E '^FAIL hold_census: the last stage given \(route\)' $(HOLD_CENSUS_DIR)/fault/cqm_slice.log
+
+analysis-faults: flat-timing-fault shift-ir-fault slvt-share-fault hold-census-fault
+
+.PHONY: flat-timing flat-timing-fault shift-ir shift-ir-fault slvt-share slvt-share-fault analysis-faults \
+  hold-census hold-census-fault
