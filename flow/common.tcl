@@ -65,8 +65,11 @@ proc read_timing_views {} {
     dict set corner_libraries $corner $files
   }
 
-  # Repair keeps off the kit's thin sizes and off DFFHQx4, which has no scan twin.
+  # Repair keeps off the kit's thin sizes and off DFFHQx4, which has no scan
+  # twin. The delay cells are thin too but stay free for hold repair, since
+  # one HB4xp67 holds as long as three BUFx2 at FF.
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 
 # The project's checks name the routed, signed-off database "final"; each
@@ -224,7 +227,10 @@ proc open_stage {stage {constraints ""}} {
 }
 
 # Settings that only our router has come from a file in tools/, which the
-# make include names. The stages from the clock tree on read it.
+# make include names. The stages from the clock tree on read it. It may give
+# hold repair more options.
+set hold_repair_options {}
+
 proc source_layout_hook {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
     require_file $::env(LAYOUT_HOOK)
@@ -491,9 +497,9 @@ proc repair_scan_enable_slew {estimate} {
 # PORT BUFFERS
 
 # Every port that switches must meet buffers or inverters alone: an input
-# must drive nothing else, and an output must be driven by one. Clocks get
-# the tree, the mode pins are held by case analysis, and a tied output does
-# not switch.
+# must drive nothing else, and an output must be driven by one. A delay cell
+# of hold repair counts as a buffer. Clocks get the tree, the mode pins are
+# held by case analysis, and a tied output does not switch.
 proc bare_ports {} {
   global unbuffered_ports
   set bare_ports {}
@@ -512,7 +518,7 @@ proc bare_ports {} {
         break
       }
       if {$input || [$iterm isOutputSignal]} {
-        if {![regexp {^(BUF|INV)} $master_name]} {
+        if {![regexp {^(BUF|HB|INV)} $master_name]} {
           set bare 1
         }
       }

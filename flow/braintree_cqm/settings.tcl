@@ -127,10 +127,11 @@ set unbuffered_ports {core_clk apb_clk scan_clk_a scan_clk_b scan_en test_mode} 
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30                    ;# ps
-# Hold at FF came out 14 ps under its global-route estimate once extracted,
-# and with 10 ps margins the first routed top missed setup at SS by 10 ps.
+# With 10 ps margins the first routed top missed setup at SS by 10 ps. Hold
+# is repaired last on extracted wires at the ECO stage, so the margin before
+# routing stays small (25 ps took half again as many hold buffers as 0).
 set setup_margin 30                      ;# ps
-set hold_margin 25                       ;# ps
+set hold_margin 5                        ;# ps
 
 # ROUTING ADJUSTMENTS
 

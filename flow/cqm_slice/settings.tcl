@@ -105,7 +105,10 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 24
 set clock_max_skew 30                    ;# ps
 set setup_margin 10                      ;# ps
-set hold_margin 15                       ;# ps
+# The slice signs off at its final stage, with no repair on extracted wires,
+# so this margin must cover what routing moves. Sign-off read hold 4 to 8 ps
+# under the global-route estimate, and a 10 ps margin left 2 ps at sign-off.
+set hold_margin 13                       ;# ps
 
 # ROUTING ADJUSTMENTS
 
