@@ -146,8 +146,8 @@ slvt-share-fault: scripts/cell_count
 # added them, and its hold buffers by the class of the paths they serve, on
 # sign-off's extraction.
 HOLD_CENSUS_DIR := build/hold_census
-HOLD_CENSUS_STAGES_cqm_slice := cts groute route final
-HOLD_CENSUS_STAGES_braintree_cqm := cts groute route final eco
+HOLD_CENSUS_STAGES_cqm_slice := place cts groute route final
+HOLD_CENSUS_STAGES_braintree_cqm := place cts groute route final eco
 hold_census = LEVEL=$(1) STAGES="$(2)" OUT_DIR=$(3) $(ANALYSIS_LAYPNR) -log $(3)/$(1).log scripts/hold_census.tcl > /dev/null
 
 hold-census: scripts/hold_census.tcl
@@ -166,10 +166,10 @@ hold-census-fault: scripts/hold_census.tcl
 	mkdir -p $(HOLD_CENSUS_DIR)/fault
 	awk '/^COMPONENTS/ { inside = 1 } inside && ++lines > 100 { exit } { print }' build/cqm_slice/cts/cqm_slice.def \
 	  > $(HOLD_CENSUS_DIR)/fault/cts.def
-	if $(call hold_census,cqm_slice,cts=$(HOLD_CENSUS_DIR)/fault/cts.def groute route final,$(HOLD_CENSUS_DIR)/fault); then \
+	if $(call hold_census,cqm_slice,place cts=$(HOLD_CENSUS_DIR)/fault/cts.def groute route final,$(HOLD_CENSUS_DIR)/fault); then \
 	  echo "hold_census passed a DEF cut short"; exit 1; fi
 	grep -E '^FAIL hold_census: .*cts.def: [0-9]+ components read of [0-9]+' $(HOLD_CENSUS_DIR)/fault/cqm_slice.log
-	if $(call hold_census,cqm_slice,cts groute route,$(HOLD_CENSUS_DIR)/fault); then \
+	if $(call hold_census,cqm_slice,place cts groute route,$(HOLD_CENSUS_DIR)/fault); then \
 	  echo "hold_census passed a stage list without the signed-off stage"; exit 1; fi
 	grep -E '^FAIL hold_census: the last stage given \(route\)' $(HOLD_CENSUS_DIR)/fault/cqm_slice.log
 
