@@ -278,7 +278,7 @@ report_clock_latency
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 buffer_bare_ports
 detailed_placement
 
@@ -286,7 +286,7 @@ detailed_placement
 # and hold are repaired once more.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -65,11 +65,8 @@ proc read_timing_views {} {
     dict set corner_libraries $corner $files
   }
 
-  # Repair keeps off the kit's thin sizes and off DFFHQx4, which has no scan
-  # twin. The delay cells are thin too but stay free for hold repair, since
-  # one HB4xp67 holds as long as three BUFx2 at FF.
+  # Repair keeps off the kit's thin sizes and off DFFHQx4, which has no scan twin.
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}]
-  unset_dont_use [get_lib_cells HB*xp67_ASAP7*]
 }
 
 # The project's checks name the routed, signed-off database "final"; each
@@ -230,6 +227,18 @@ proc open_stage {stage {constraints ""}} {
 # make include names. The stages from the clock tree on read it. It may give
 # hold repair more options.
 set hold_repair_options {}
+
+# The kit's HB delay cells are among the thin cells that repair keeps off,
+# but hold repair may use them: at FF one HB4xp67 holds as long as three
+# BUFx2. They are freed for hold repair alone, because setup repair took
+# them as repeaters and lost 15 ps of the slice's setup at global route.
+proc repair_hold {margin} {
+  global hold_repair_options
+  set delay_cells [get_lib_cells HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+  set_dont_use $delay_cells
+}
 
 proc source_layout_hook {} {
   if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {

@@ -82,7 +82,7 @@ if {$failing} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
+  repair_hold $eco_hold_margin
   buffer_bare_ports
 
   foreach inst [$block getInsts] {

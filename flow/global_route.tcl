@@ -30,7 +30,7 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_hold $hold_margin
 global_route -start_incremental
 buffer_bare_ports
 detailed_placement
