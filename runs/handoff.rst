@@ -144,10 +144,10 @@ on any open item. On commit ``dae0f18``::
     all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
     control 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
 
-``signoff/pending`` was empty. Commit ``dae0f18`` is release 1.0.1, tagged
-``v1.0.1``. Release 1.0 is commit ``e2da8bd``, tagged ``v1.0``, whose release
-runs passed the same way (28 and 29 checks, with ``lock`` not applicable) and
-caught 16 of the top's 20 mutants in control.
+``signoff/pending`` was empty. Commit ``dae0f18`` is release 1.0.1. Release
+1.0 is commit ``e2da8bd``, whose release runs passed the same way (28 and 29
+checks, with ``lock`` not applicable) and caught 16 of the top's 20 mutants
+in control. The releases are listed by commit in the document Releases.
 
 What was not run
 ================

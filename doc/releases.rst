@@ -1,0 +1,93 @@
+========
+Releases
+========
+
+A release of braintree-cqm is a commit of ``main`` on which both levels were
+signed off from a clean checkout. The repository carries no tags, so each
+release is known by its number and commit as listed here, and a new release
+is added at the end. The date is the commit's (``git log -1 --format=%cs
+COMMIT``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - date
+   * - 1.0
+     - ``e2da8bd``
+     - 2026-12-21
+   * - 1.0.1
+     - ``dae0f18``
+     - 2026-12-21
+
+Every run below was made on the project's build machine. Their outputs are
+in the run records Hand-off (sections Planted faults, Hand-off views and
+Releases) and Closure, and in the run table Runs.
+
+Release 1.0
+===========
+
+Release 1.0 is the first signed-off commit, with the RTL frozen at commit
+``465dfa2`` and the top's grid of M8 and M9 straps every 6.25 um a net.
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout gave SIGNOFF
+  PASS on ``cqm_slice`` (27 checks) and on ``braintree_cqm`` (28), and every
+  one of the project's own checks passed on the final netlists. ``lock`` was
+  not applicable, because the checkout had no locked copy of the limits
+  beside it.
+- ``signoff run --release`` on each level in the same checkout gave SIGNOFF
+  PASS with the release bars (28 and 29 checks), with ``signoff/pending``
+  empty. The top's bench caught 16 of its 20 mutants in control.
+- The planted faults of the simulations, the analyses and the IR sum
+  (``make SIM_STAGE=final sim-faults``, ``make STAGE=final
+  analysis-faults``, ``make ir-total-fault``) each failed as they should.
+- ``make handoff`` on the same build wrote all 27 hand-off files in 66 s.
+- ``make test``, which CI runs, took 9.5 minutes from a clean clone of the
+  commit. Only its time was recorded.
+
+Release 1.0.1
+=============
+
+Release 1.0.1 has the RTL, constraints, flow and layouts of release 1.0.
+The ``make signoff`` run repeated every figure of release 1.0 exactly, and
+``runs/signoff.csv`` was rewritten unchanged.
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout gave SIGNOFF
+  PASS on ``cqm_slice`` (28 checks) and on ``braintree_cqm`` (29), with
+  ``lock`` compared, and every one of the project's own checks passed on
+  the final netlists.
+- ``signoff run --release`` on each level in the same checkout gave SIGNOFF
+  PASS with the release bars (29 and 30 checks), with ``signoff/pending``
+  empty. The top's bench caught 17 of its 20 mutants in control.
+- ``make ir-breakdown`` and the planted faults of the simulations, the
+  analyses, the IR sum and the IR breakdown each ran on the same build, and
+  every planted fault failed as it should.
+- ``make handoff`` on the same build wrote all 27 hand-off files in under a
+  minute.
+- ``make test``, which CI runs, took 9.6 minutes from a clean clone of
+  commit ``1368d1c``, which adds only records to ``dae0f18``. Only its time
+  was recorded.
+
+Changes against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - testbench and reference model
+     - error outcomes of table, unlisted and ``BIST_START`` accesses held
+       exactly, and ``STATUS.idle`` checked while a single slice drains in
+       the ``bist`` run, which catches one more of the top's control mutants
+   * - IR breakdown
+     - the grid fed at the sign-off run's own source boxes, the run's
+       resistors and slice drops required exactly, the supply argument taken
+       without a crash, and ``make ir-breakdown-fault`` added
+   * - records
+     - the run records, run table and ``runs/signoff.csv`` of release 1.0's
+       clean-checkout runs, the surviving mutants, the VSS drop by layer
+       with its drop map, and the README, plan, integration notes and layout
+       picture to match
+   * - RTL, constraints, flow, layouts
+     - none

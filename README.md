@@ -16,9 +16,9 @@ from a clean checkout of commit dae0f18 gave `SIGNOFF PASS` on `cqm_slice` and
 on `braintree_cqm`, and every one of the project's own checks passed on the
 final netlists. Release 1.0.1 is that commit: after the make run,
 `signoff run --release` on each level in the same checkout gave `SIGNOFF PASS`
-with the release bars, and the commit is tagged `v1.0.1`. It has the RTL,
-constraints, flow and layouts of release 1.0 (commit e2da8bd, tag `v1.0`),
-and the run repeated every figure of release 1.0 exactly. What is new is a
+with the release bars. It has the RTL, constraints, flow and layouts of
+release 1.0 (commit e2da8bd), and the run repeated every figure of release
+1.0 exactly. What is new is a
 testbench that catches one more of the top's mutants and the IR breakdown of
 both rails. The RTL is frozen at commit 465dfa2, with the outline below.
 Every figure in this file comes from that run and the steps after it on the
@@ -26,6 +26,8 @@ same build, recorded in [runs/closure.rst](runs/closure.rst) and
 [runs/handoff.rst](runs/handoff.rst), unless its row says otherwise. Figures
 that rest on the SRAMs' typical-only views or their estimated power are
 marked as estimates. The commits after dae0f18 add only these records.
+Each release is listed with its commit and the runs that signed it off in
+[doc/releases.rst](doc/releases.rst).
 
 ## Targets and results
 
