@@ -87,6 +87,28 @@ check-bump-sources: build/braintree_cqm/eco/braintree_cqm.def scripts/bump_sourc
 
 .PHONY: bump-sources check-bump-sources
 
+# PIN TABLES
+# The pin tables of the integration notes are generated from the top's final
+# DEF, and every signal pin of the top's hand-off abstract must hold the DEF's
+# rectangle for it. Neither file is a prerequisite, so that no layout or view
+# is rebuilt from here. The script fails on a missing one.
+PIN_DEF ?= build/braintree_cqm/eco/braintree_cqm.def
+PIN_LEF ?= build/handoff/braintree_cqm/braintree_cqm.lef
+PIN_TABLE ?= doc/pins.inc
+PIN_DIR := build/pins
+
+pin-table: scripts/pin_table
+	scripts/pin_table table $(PIN_DEF) doc/pins.inc
+
+check-pins: scripts/pin_table
+	@mkdir -p $(PIN_DIR)
+	scripts/pin_table table $(PIN_DEF) $(PIN_DIR)/pins.inc
+	@if diff $(PIN_TABLE) $(PIN_DIR)/pins.inc; then echo "PASS check-pins: $(PIN_TABLE) is the table of $(PIN_DEF)"; \
+	  else echo "FAIL check-pins: $(PIN_TABLE) does not match $(PIN_DEF): make pin-table"; exit 1; fi
+	scripts/pin_table compare $(PIN_LEF) $(PIN_DEF)
+
+.PHONY: pin-table check-pins
+
 # The top's sign-off IR run split by layer at its worst node, with a drop map
 # a rail (IR_RUN: a sign-off output folder; BUMPS: its feed points).
 IR_RUN ?= build/signoff/braintree_cqm
