@@ -95,5 +95,6 @@ handoff: $(HANDOFF_FILES)
 	  test -s $$file || { echo "handoff: $$file is missing or empty"; status=1; }; done; \
 	  exit $$status
 	@echo "handoff: $(words $^) files in $(HANDOFF_DIR)"
+	@$(MAKE) --no-print-directory check-pins
 
 .PHONY: handoff
