@@ -96,6 +96,7 @@ PIN_DEF ?= build/braintree_cqm/eco/braintree_cqm.def
 PIN_LEF ?= build/handoff/braintree_cqm/braintree_cqm.lef
 PIN_TABLE ?= doc/pins.inc
 PIN_DIR := build/pins
+PIN_FAULT_DIR := build/pins_fault
 
 pin-table: scripts/pin_table
 	scripts/pin_table table $(PIN_DEF) doc/pins.inc
@@ -107,7 +108,36 @@ check-pins: scripts/pin_table
 	  else echo "FAIL check-pins: $(PIN_TABLE) does not match $(PIN_DEF): make pin-table"; exit 1; fi
 	scripts/pin_table compare $(PIN_LEF) $(PIN_DEF)
 
-.PHONY: pin-table check-pins
+# Each planted input must fail with its own message.
+check_pins_fails = if $(MAKE) --no-print-directory check-pins $(2) > $(PIN_FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "check-pins passed $(3)"; exit 1; fi; \
+	grep -Eq '^FAIL (pin_table|check-pins): $(4)' $(PIN_FAULT_DIR)/$(1).log \
+	  || { echo "check-pins failed $(3) for another reason:"; cat $(PIN_FAULT_DIR)/$(1).log; exit 1; }; \
+	echo "check-pins fails as expected on $(3)"
+
+# core_clk is on M4, whose tracks are 0.048 um apart, at the west edge.
+check-pins-fault: scripts/pin_table
+	rm -rf $(PIN_FAULT_DIR)
+	mkdir -p $(PIN_FAULT_DIR)
+	dir=$(PIN_FAULT_DIR); lef=$$dir/braintree_cqm.lef; cp $(PIN_LEF) $$lef; \
+	awk '/^  PIN core_clk$$/ {pin = 1} /^  END core_clk$$/ {pin = 0} \
+	  pin && $$1 == "RECT" {$$3 = sprintf("%.3f", $$3 + 0.048); $$5 = sprintf("%.3f", $$5 + 0.048)} 1' $$lef > $$dir/moved.lef; \
+	$(call check_pins_fails,moved,PIN_LEF=$$dir/moved.lef,core_clk moved north by a track,core_clk has moved); \
+	awk '/^  PIN db_arm$$/ {skip = 1} !skip; /^  END db_arm$$/ {skip = 0}' $$lef > $$dir/missing.lef; \
+	$(call check_pins_fails,missing,PIN_LEF=$$dir/missing.lef,db_arm left out of the abstract,db_arm is in the DEF but not in the LEF); \
+	awk '/^  PIN db_arm$$/ {copy = 1} copy {block = block $$0 "\n"} /^  END db_arm$$/ {copy = 0} \
+	  /^  OBS$$/ && block {gsub(/db_arm/, "db_spare", block); printf "%s", block} 1' $$lef > $$dir/extra.lef; \
+	$(call check_pins_fails,extra,PIN_LEF=$$dir/extra.lef,a pin that the DEF does not have,db_spare is in the LEF but not in the DEF); \
+	awk '/^  PIN scan_en$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$5 = ""; done = 1} 1' $$lef > $$dir/unread.lef; \
+	$(call check_pins_fails,unread,PIN_LEF=$$dir/unread.lef,a rectangle of three numbers,.*pin scan_en: cannot read .RECT); \
+	$(call check_pins_fails,no_lef,PIN_LEF=$$dir/none.lef,a missing abstract,cannot read $(PIN_FAULT_DIR)/none.lef); \
+	awk '/^    - core_rst_n \+ NET/ {pin = 1} pin && /\+ LAYER/ && !done {sub(/\) \( /, ") ( x"); done = 1} 1; \
+	  /^END PINS/ {exit}' $(PIN_DEF) > $$dir/unread.def; \
+	$(call check_pins_fails,unread_def,PIN_DEF=$$dir/unread.def,an unread coordinate in the DEF,.*pin core_rst_n. line [0-9]+: cannot read .x); \
+	awk '/^     - [0-9,]+$$/ && !done {$$0 = "     - 0"; done = 1} 1' $(PIN_TABLE) > $$dir/stale.inc; \
+	$(call check_pins_fails,stale,PIN_TABLE=$$dir/stale.inc,a table that the DEF does not give,$(PIN_FAULT_DIR)/stale.inc does not match)
+
+.PHONY: pin-table check-pins check-pins-fault
 
 # The top's sign-off IR run split by layer at its worst node, with a drop map
 # a rail (IR_RUN: a sign-off output folder; BUMPS: its feed points).
