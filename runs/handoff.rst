@@ -112,6 +112,26 @@ limit and one level twice, and for the IR breakdown a resistor left out of
 the run's currents or of the grid, a slice node moved by 0.02 mV and the
 wrong rail's bump points. All four targets ended with exit status 0.
 
+The pin check came after this run. We ran it on the top's final DEF and
+hand-off LEF from a build of commit ``9c30c95``, which differs from
+``dae0f18`` only in its records. ``make check-pins`` passed, and ``make
+check-pins-fault`` ended with exit status 0, with these lines among others::
+
+    PASS check-pins: doc/pins.inc is the table of build/braintree_cqm/eco/braintree_cqm.def
+    PASS pin_table: the 2045 signal pins of build/handoff/braintree_cqm/braintree_cqm.lef are those of build/braintree_cqm/eco/braintree_cqm.def, each on its layer and rectangle
+    FAIL pin_table: core_clk has moved: the LEF has no M4 (0.000 58.032) (0.120 58.056), where the DEF has the pin
+    check-pins fails as expected on core_clk moved north by a track
+    check-pins fails as expected on db_arm left out of the abstract
+    check-pins fails as expected on a pin that the DEF does not have
+    check-pins fails as expected on a rectangle of three numbers
+    check-pins fails as expected on a missing abstract
+    check-pins fails as expected on an unread coordinate in the DEF
+    check-pins fails as expected on a table that the DEF does not give
+
+The generated pin tables came out the same as those that the integration
+notes had read from the first full pass. ``make handoff`` itself was not
+run again with the check at its end.
+
 Hand-off views
 ==============
 

@@ -25,7 +25,8 @@ Every figure in this file comes from that run and the steps after it on the
 same build, recorded in [runs/closure.rst](runs/closure.rst) and
 [runs/handoff.rst](runs/handoff.rst), unless its row says otherwise. Figures
 that rest on the SRAMs' typical-only views or their estimated power are
-marked as estimates. The commits after dae0f18 add only these records.
+marked as estimates. The commits after dae0f18 add only these records, the
+list of releases and the pin check (`make check-pins`), and change no layout.
 Each release is listed with its commit and the runs that signed it off in
 [doc/releases.rst](doc/releases.rst).
 
@@ -121,7 +122,9 @@ Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make shift-sim-LEVEL`, `make bist-sim`, `make flat-timing`, `make shift-ir`,
 `make slvt-share`, `make ir-total` (both levels' functional IR added),
 `make ir-breakdown` (the top's drop split by layer, with a drop map),
-`make bump-sources`, `make check-floorplan-LEVEL`, their `-fault` targets,
+`make bump-sources`, `make pin-table` (the integration notes' pin tables),
+`make check-pins` (those tables and the top's hand-off LEF against its final
+DEF), `make check-floorplan-LEVEL`, their `-fault` targets,
 `make handoff` (below) and `make model` (the Murphi models, outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
@@ -139,7 +142,7 @@ slice's final stage and the top's ECO stage. Those databases and the slice's
 views are read as they stand, so no layout is rebuilt from here, and a missing
 one stops the target. A file is redone when the content of its inputs
 changes, and the target fails unless every file below exists and is not
-empty. It took 66 s on this machine in the final build.
+empty and `make check-pins` passes. It took 66 s on this machine in the final build.
 
 | file | contents |
 |---|---|
