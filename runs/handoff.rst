@@ -119,7 +119,7 @@ check-pins-fault`` ended with exit status 0, with these lines among others::
 
     PASS check-pins: doc/pins.inc is the table of build/braintree_cqm/eco/braintree_cqm.def
     PASS pin_table: the 2045 signal pins of build/handoff/braintree_cqm/braintree_cqm.lef are those of build/braintree_cqm/eco/braintree_cqm.def, each on its layer and rectangle
-    FAIL pin_table: core_clk has moved: the LEF has no M4 (0.000 58.032) (0.120 58.056), where the DEF has the pin
+    FAIL pin_table: core_clk has moved: the LEF gives M4 (0.000 58.080) (0.120 58.104), the DEF M4 (0.000 58.032) (0.120 58.056)
     check-pins fails as expected on core_clk moved north by a track
     check-pins fails as expected on db_arm left out of the abstract
     check-pins fails as expected on a pin that the DEF does not have
