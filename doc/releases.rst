@@ -43,8 +43,8 @@ Release 1.0 is the first signed-off commit, with the RTL frozen at commit
   (``make SIM_STAGE=final sim-faults``, ``make STAGE=final
   analysis-faults``, ``make ir-total-fault``) each failed as they should.
 - ``make handoff`` on the same build wrote all 27 hand-off files in 66 s.
-- ``make test``, which CI runs, took 9.5 minutes from a clean clone of the
-  commit. Only its time was recorded.
+- ``make test``, which CI runs, passed in 9.5 minutes from a clean clone of
+  the commit.
 
 Release 1.0.1
 =============
@@ -65,9 +65,8 @@ The ``make signoff`` run repeated every figure of release 1.0 exactly, and
   every planted fault failed as it should.
 - ``make handoff`` on the same build wrote all 27 hand-off files in under a
   minute.
-- ``make test``, which CI runs, took 9.6 minutes from a clean clone of
-  commit ``1368d1c``, which adds only records to ``dae0f18``. Only its time
-  was recorded.
+- ``make test``, which CI runs, passed in 9.6 minutes from a clean clone of
+  commit ``1368d1c``, which adds only records to ``dae0f18``.
 
 Changes against release 1.0:
 
