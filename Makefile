@@ -91,22 +91,23 @@ check-bump-sources: build/braintree_cqm/eco/braintree_cqm.def scripts/bump_sourc
 # PIN TABLES
 # The pin tables of the integration notes are generated from the top's final
 # DEF, and every signal pin of the top's hand-off abstract must hold the DEF's
-# rectangle for it. Neither file is a prerequisite, so that no layout or view
+# rectangle for it. The tables stand inline between two marker lines of
+# doc/integration.rst, because GitHub's viewer drops an included file. Neither file is a prerequisite, so that no layout or view
 # is rebuilt from here. The script fails on a missing one.
 PIN_DEF ?= build/braintree_cqm/eco/braintree_cqm.def
 PIN_LEF ?= build/handoff/braintree_cqm/braintree_cqm.lef
-PIN_TABLE ?= doc/pins.inc
+PIN_DOC ?= doc/integration.rst
 PIN_DIR := build/pins
 PIN_FAULT_DIR := build/pins_fault
 
 pin-table: scripts/pin_table
-	scripts/pin_table table $(PIN_DEF) doc/pins.inc
+	scripts/pin_table table $(PIN_DEF) doc/integration.rst doc/integration.rst
 
 check-pins: scripts/pin_table
 	@mkdir -p $(PIN_DIR)
-	scripts/pin_table table $(PIN_DEF) $(PIN_DIR)/pins.inc
-	@if diff $(PIN_TABLE) $(PIN_DIR)/pins.inc; then echo "PASS check-pins: $(PIN_TABLE) is the table of $(PIN_DEF)"; \
-	  else echo "FAIL check-pins: $(PIN_TABLE) does not match $(PIN_DEF): make pin-table"; exit 1; fi
+	scripts/pin_table table $(PIN_DEF) $(PIN_DOC) $(PIN_DIR)/integration.rst
+	@if diff $(PIN_DOC) $(PIN_DIR)/integration.rst; then echo "PASS check-pins: the pin tables in $(PIN_DOC) are those of $(PIN_DEF)"; \
+	  else echo "FAIL check-pins: the pin tables in $(PIN_DOC) do not match $(PIN_DEF): make pin-table"; exit 1; fi
 	scripts/pin_table compare $(PIN_LEF) $(PIN_DEF)
 
 # Each planted input must fail with its own message.
@@ -135,8 +136,8 @@ check-pins-fault: scripts/pin_table
 	awk '/^    - core_rst_n \+ NET/ {pin = 1} pin && /\+ LAYER/ && !done {sub(/\) \( /, ") ( x"); done = 1} 1; \
 	  /^END PINS/ {exit}' $(PIN_DEF) > $$dir/unread.def; \
 	$(call check_pins_fails,unread_def,PIN_DEF=$$dir/unread.def,an unread coordinate in the DEF,.*pin core_rst_n. line [0-9]+: cannot read .x); \
-	awk '/^     - [0-9,]+$$/ && !done {$$0 = "     - 0"; done = 1} 1' $(PIN_TABLE) > $$dir/stale.inc; \
-	$(call check_pins_fails,stale,PIN_TABLE=$$dir/stale.inc,a table that the DEF does not give,$(PIN_FAULT_DIR)/stale.inc does not match)
+	awk '/^     - [0-9,]+$$/ && !done {$$0 = "     - 0"; done = 1} 1' $(PIN_DOC) > $$dir/stale.rst; \
+	$(call check_pins_fails,stale,PIN_DOC=$$dir/stale.rst,a table that the DEF does not give,the pin tables in $(PIN_FAULT_DIR)/stale.rst do not match)
 
 .PHONY: pin-table check-pins check-pins-fault
 
