@@ -137,7 +137,10 @@ check-pins-fault: scripts/pin_table
 	  /^END PINS/ {exit}' $(PIN_DEF) > $$dir/unread.def; \
 	$(call check_pins_fails,unread_def,PIN_DEF=$$dir/unread.def,an unread coordinate in the DEF,.*pin core_rst_n. line [0-9]+: cannot read .x); \
 	awk '/^     - [0-9,]+$$/ && !done {$$0 = "     - 0"; done = 1} 1' $(PIN_DOC) > $$dir/stale.rst; \
-	$(call check_pins_fails,stale,PIN_DOC=$$dir/stale.rst,a table that the DEF does not give,the pin tables in $(PIN_FAULT_DIR)/stale.rst do not match)
+	$(call check_pins_fails,stale,PIN_DOC=$$dir/stale.rst,a table that the DEF does not give,the pin tables in $(PIN_FAULT_DIR)/stale.rst do not match); \
+	awk '/^\.\. BEGIN pin tables/ {block = 1} /^\.\. END pin tables$$/ {block = 0} block && /^   \* - ``core_clk``$$/ {pin = 1} \
+	  pin && /^     - [0-9.]+$$/ && !done {sub(/[0-9.]+$$/, sprintf("%.3f", $$2 + 0.048)); done = 1} 1' $(PIN_DOC) > $$dir/edited.rst; \
+	$(call check_pins_fails,edited,PIN_DOC=$$dir/edited.rst,core_clk moved by a track in the notes,the pin tables in $(PIN_FAULT_DIR)/edited.rst do not match)
 
 .PHONY: pin-table check-pins check-pins-fault
 
