@@ -129,7 +129,8 @@ check-pins-fault`` ended with exit status 0, with these lines among others::
     check-pins fails as expected on a table that the DEF does not give
 
 The generated pin tables came out the same as those that the integration
-notes had read from the first full pass. ``make handoff`` itself was not
+notes had read from the first full pass. They now stand inline in
+``doc/integration.rst`` instead of ``doc/pins.inc``. ``make handoff`` itself was not
 run again with the check at its end.
 
 Hand-off views
