@@ -489,13 +489,15 @@ proc check_scan_enable_tree {} {
 # repair added, is dont_touch again. The margin covers the gap between these
 # estimates and sign-off's extraction, where 11 pins of the top's tree still
 # came out up to 17% over the slew limit.
-proc repair_scan_enable_slew {estimate} {
+proc repair_scan_enable_slew {estimate {slew_margin 25}} {
   unset_case_analysis [get_ports scan_en]
   foreach part [scan_enable_tree] {
     $part setDoNotTouch 0
   }
-  estimate_parasitics -$estimate
-  repair_design -slew_margin 25 -cap_margin 10
+  if {$estimate ne ""} {
+    estimate_parasitics -$estimate
+  }
+  repair_design -slew_margin $slew_margin -cap_margin 10
   set_case_analysis 0 [get_ports scan_en]
   foreach part [scan_enable_tree] {
     $part setDoNotTouch 1

@@ -36,10 +36,15 @@ if {$current} {
   read_spef $eco_dir/$level.spef
 }
 
+# Slew and load are counted with scan_en free, since a held pin's tree shows
+# no slew, and sign-off found two of the top's scan_en pins over the limit
+# where the count with scan_en held was 0.
 proc violations {} {
-  return [list \
-    setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
-    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+  unset_case_analysis [get_ports scan_en]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew $slew capacitance $capacitance]
 }
 
 set before [violations]
@@ -80,7 +85,7 @@ if {$failing} {
 
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_scan_enable_slew "" $eco_slew_margin
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
   buffer_bare_ports

@@ -154,6 +154,7 @@ foreach flavour {R L SL} {
 # Sign-off's extraction read the top's setup 4.5 ps worse than ours.
 set eco_setup_margin 10                  ;# ps
 set eco_hold_margin 5                    ;# ps
+set eco_slew_margin 10                   ;# percent, the scan_en tree released
 
 # CONSTRAINTS
 

@@ -127,6 +127,7 @@ foreach flavour {R L SL} {
 
 set eco_setup_margin 10                  ;# ps, as the top's
 set eco_hold_margin 5                    ;# ps
+set eco_slew_margin 10                   ;# percent, the scan_en tree released
 
 # HAND-OFF
 
