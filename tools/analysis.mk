@@ -129,17 +129,20 @@ SLVT_DEFS = build/cqm_slice/$(call checked_stage,cqm_slice)/cqm_slice.def:4 \
 slvt-share: scripts/cell_count
 	scripts/cell_count --slvt-max $(SLVT_MAX_PCT) $(SLVT_DEFS)
 
-# The check must fail on the top's DEF with its RVT cells swapped to SLVT.
+# The check must fail on both levels' DEFs with their RVT and LVT cells
+# swapped to SLVT. With the top's RVT cells alone swapped, release 1.1's
+# block read 33.3%, under the limit.
+slvt_swap = sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(1) > $(2)
 slvt-share-fault: scripts/cell_count
 	@mkdir -p $(ANALYSIS_FAULT_DIR)
-	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_R /_ASAP7_75t_SL /' build/braintree_cqm/$(call checked_stage,braintree_cqm)/braintree_cqm.def \
-	  > $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
-	if scripts/cell_count --slvt-max $(SLVT_MAX_PCT) build/cqm_slice/$(call checked_stage,cqm_slice)/cqm_slice.def:4 \
+	$(call slvt_swap,build/braintree_cqm/$(call checked_stage,braintree_cqm)/braintree_cqm.def,$(ANALYSIS_FAULT_DIR)/braintree_cqm.def)
+	$(call slvt_swap,build/cqm_slice/$(call checked_stage,cqm_slice)/cqm_slice.def,$(ANALYSIS_FAULT_DIR)/cqm_slice.def)
+	if scripts/cell_count --slvt-max $(SLVT_MAX_PCT) $(ANALYSIS_FAULT_DIR)/cqm_slice.def:4 \
 	    $(ANALYSIS_FAULT_DIR)/braintree_cqm.def > $(ANALYSIS_FAULT_DIR)/slvt_share.txt; then \
-	  cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt; echo "cell_count passed an SLVT top"; exit 1; fi
+	  cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt; echo "cell_count passed an SLVT block"; exit 1; fi
 	@cat $(ANALYSIS_FAULT_DIR)/slvt_share.txt
 	@grep -q -E '^FAIL SLVT share' $(ANALYSIS_FAULT_DIR)/slvt_share.txt
-	rm -f $(ANALYSIS_FAULT_DIR)/braintree_cqm.def
+	rm -f $(ANALYSIS_FAULT_DIR)/braintree_cqm.def $(ANALYSIS_FAULT_DIR)/cqm_slice.def
 
 # HOLD BUFFER CENSUS
 # Each level's signed-off database: its cells by kind and by the stage that
