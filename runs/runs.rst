@@ -241,3 +241,53 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 47,737 (cells 7,966, SRAMs and slices 39,771, sign-off)
      - `handoff.rst`
+   * - hold trials s1 to s16, from release 1.0's placed slice
+     - ``cqm_slice``
+     - clock tree to final; ``signoff run --only slack`` on ten
+     - +34.6 to +50.1 (sign-off)
+     - 0
+     - -0.3 to +8.0 ps at FF (sign-off); 1,047 to 3,779 hold buffers
+     - not read
+     - not run
+     - not read
+     - `hold_buffers.rst`
+   * - hold trials t1 to t8, e1 to e4, from release 1.0's placed top
+     - ``braintree_cqm``
+     - clock tree to ECO; ``signoff run --only slack,electrical`` on t8 and e4
+     - +12.0 (t8), +46.6 (e4, sign-off)
+     - 0
+     - +4.2 (t8), +3.8 (e4) ps at FF; 2,456 to 12,602 hold buffers
+     - not read
+     - not run
+     - not read
+     - `hold_buffers.rst`
+   * - make signoff, clean checkout, commit 0bf43b9
+     - both
+     - slice SIGNOFF PASS; top failed ``electrical`` (2 scan_en pins over the slew limit); stopped after it
+     - slice +48.8, top +46.6 (sign-off)
+     - 0
+     - slice +5.6, top +3.8 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - not read
+     - `hold_buffers.rst`
+   * - make signoff, clean checkout, commit 2867419 (release 1.1)
+     - ``cqm_slice``
+     - final, GDS, views; SIGNOFF PASS; release PASS
+     - +48.8 (sign-off, both modes)
+     - 0
+     - +5.6 ps at FF; 3,187 hold buffers
+     - 0
+     - 0 (sign-off DRC)
+     - 4,582 (cells 3,318, SRAMs 1,264, sign-off)
+     - `handoff.rst`, `hold_buffers.rst`
+   * - make signoff, clean checkout, commit 2867419 (release 1.1)
+     - ``braintree_cqm``
+     - ECO, GDS; SIGNOFF PASS; release PASS; IR 1.49%
+     - +46.6 (sign-off, both modes, against the slice's views)
+     - 0
+     - +3.8 ps at FF; 2,456 hold buffers
+     - 0
+     - 0 (sign-off DRC)
+     - 46,447 (cells 6,676, SRAMs and slices 39,771, sign-off)
+     - `handoff.rst`, `hold_buffers.rst`
