@@ -20,6 +20,9 @@ COMMIT``).
    * - 1.0.1
      - ``dae0f18``
      - 2026-12-21
+   * - 1.1
+     - ``2867419``
+     - 2026-12-21
 
 Every run below was made on the project's build machine. Their outputs are
 in the run records Hand-off (sections Planted faults, Hand-off views and
@@ -89,4 +92,60 @@ Changes against release 1.0:
        with its drop map, and the README, plan, integration notes and layout
        picture to match
    * - RTL, constraints, flow, layouts
+     - none
+
+Release 1.1
+===========
+
+Release 1.1 has the RTL, outline, bump pitch, constraints and limits of
+release 1.0, and the same testbench (locked, and compared by ``signoff
+lock``). It changes how the layout repairs hold, which halves the block's
+hold buffers (``runs/hold_buffers.rst``).
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+  ``2867419`` gave SIGNOFF PASS on ``cqm_slice`` (28 checks) and on
+  ``braintree_cqm`` (29), with ``lock`` compared, and every one of
+  the project's own checks passed on the final netlists. Its top-level make
+  was stopped by mistake during the top's global route, when another run was
+  being stopped; the layout stages went on to the top's GDS, and the same
+  command in the same checkout went on from there without redoing a stage.
+- ``signoff run --release`` on each level in the same checkout gave SIGNOFF
+  PASS with the release bars (29 and 30 checks), with
+  ``signoff/pending`` empty.
+- The planted faults of the simulations, the analyses (the hold census's
+  among them), the IR sum, the IR breakdown and the pin check each failed as
+  they should, on the same build. The SLVT check's old planted input passed
+  on release 1.1's smaller top, and was made stronger (commit ``0b989ea``).
+- ``make handoff`` on the same build wrote all 27 hand-off files. Its pin
+  check failed on the integration notes' pin tables of release 1.0, which
+  were then generated again from release 1.1's final DEF (commit
+  ``7670cb9``), and the check passed.
+- ``make test``, which CI runs, passed in 15.1 minutes from a clean
+  clone of commit ``7670cb9``, which adds only records and the SLVT
+  check's planted input to ``2867419``.
+
+Changes against release 1.0.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - layout flow
+     - hold repair with the kit's delay cells and only at the ends that miss
+       its margin; hold margins before routing of 5 ps at the top and 13 ps
+       in the slice, in place of 25 and 15; the ECO stage counts and
+       repairs slew with the scan_en tree free; delay cells count as port
+       buffers
+   * - top's signal pins
+     - on the same edges and within the same spans, but 1,757 of 2,045 stand
+       elsewhere (up to 24.4 um) and 919 on the other layer of their edge,
+       because the top's floorplan ran again on the slices' new views; the
+       supply pins are unchanged
+   * - checks and records
+     - the hold buffer census (``make hold-census``) with its planted
+       faults, the pin tables and ``make check-pins``, a stronger planted
+       input for the SLVT check, this list of releases, and the records of
+       this run
+   * - RTL, testbench, constraints, limits
      - none

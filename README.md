@@ -11,49 +11,73 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: signed off at both levels.** One `make signoff SIGNOFF_ARGS=--record`
-from a clean checkout of commit dae0f18 gave `SIGNOFF PASS` on `cqm_slice` and
-on `braintree_cqm`, and every one of the project's own checks passed on the
-final netlists. Release 1.0.1 is that commit: after the make run,
-`signoff run --release` on each level in the same checkout gave `SIGNOFF PASS`
-with the release bars. It has the RTL, constraints, flow and layouts of
-release 1.0 (commit e2da8bd), and the run repeated every figure of release
-1.0 exactly. What is new is a
-testbench that catches one more of the top's mutants and the IR breakdown of
-both rails. The RTL is frozen at commit 465dfa2, with the outline below.
-Every figure in this file comes from that run and the steps after it on the
-same build, recorded in [runs/closure.rst](runs/closure.rst) and
-[runs/handoff.rst](runs/handoff.rst), unless its row says otherwise. Figures
-that rest on the SRAMs' typical-only views or their estimated power are
-marked as estimates. The commits after dae0f18 add only these records, the
-list of releases and the pin check (`make check-pins`), and change no layout.
-Each release is listed with its commit and the runs that signed it off in
-[doc/releases.rst](doc/releases.rst).
+**Status: release 1.1, signed off at both levels.** One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 2867419 gave `SIGNOFF
+PASS` on `cqm_slice` and on `braintree_cqm`, every one of the project's own
+checks passed on the final netlists, and `signoff run --release` on each level
+in the same checkout then gave `SIGNOFF PASS` with the release bars. Release
+1.1 keeps the RTL (frozen at commit 465dfa2), the outline, bump pitch,
+constraints and limits of release 1.0, and changes only how the layout repairs
+hold. The block's hold buffers fell from 36,584 to 15,204 and its placed
+cells from 143,342 to 123,310, against the plan's estimate of about
+105,000 ([runs/hold_buffers.rst](runs/hold_buffers.rst)). The make run's
+top-level make was stopped by mistake during the top's global route, when
+another run was being stopped; the layout stages went on to the top's GDS,
+and the same command in the same checkout went on from there without redoing
+a stage. Every 1.1 figure below comes from that run and the steps after it on
+the same build ([runs/handoff.rst](runs/handoff.rst)); the 1.0.1 figures come from the
+clean-checkout run of commit dae0f18 ([runs/closure.rst](runs/closure.rst)),
+which repeated release 1.0 (commit e2da8bd) exactly. Figures that rest on the
+SRAMs' typical-only views or their estimated power are marked as estimates.
+The commits after 2867419 add only records and a stronger planted input
+for the SLVT check (`make slvt-share-fault`), whose old one passed on release
+1.1's smaller top. Each release is listed with its commit and the runs that
+signed it off in [doc/releases.rst](doc/releases.rst), and each can be rebuilt
+from its commit (Building and testing, below).
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | bench `workload` |
-| Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | bench `single_ring` |
-| Event to write request, uncontended | at most 14 cycles | 11 | bench `latency` |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 | whole `signoff run`, recorded; `--release` |
-| Setup at SS | slack at least 0 | slice +34.9 ps; top +8.1 ps (against the slice's views) | sign-off `slack`, both modes |
-| Hold at FF | slack at least 0 | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
-| Flat timing across the levels | slack at least 0 | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
-| Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.51% (VDD and VSS); slice 0.31% (estimates) | sign-off `ir`, top fed at its bumps |
-| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.28% on each rail (estimate) | `make ir-total` |
-| Static IR, shift | 3% for both levels added, per stagger group | 0.48% (window A, VSS) (estimate) | `make shift-ir`, top fed at its bumps |
-| Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | sign-off `routing`, `drc` |
-| SLVT share | at most 35% of cells | 2.8% overall (slice 0.9%, top 5.5%) | `make slvt-share` |
-| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; no chain changes shift clock; all 107 chains of the block flushed in simulation | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
-| Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | sign-off `goals` |
-| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | sign-off `mutants` |
+| target | limit | release 1.1 (2867419) | release 1.0.1 (dae0f18) | run |
+|---|---|---|---|---|
+| Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | 2,000 | bench `workload` |
+| Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | 1,002 | bench `single_ring` |
+| Event to write request, uncontended | at most 14 cycles | 11 | 11 | bench `latency` |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | whole `signoff run`, recorded; `--release` |
+| Setup at SS | slack at least 0, and 1.0's | slice +48.8 ps; top +46.6 ps (against the slice's views) | slice +34.9 ps; top +8.1 ps | sign-off `slack`, both modes |
+| Hold at FF | slack at least 0 | slice +5.6 ps; top +3.8 ps | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
+| Flat timing across the levels | slack at least 0, setup at least 1.0's | func setup +33.9 ps (SS), hold +5.6 ps (FF); shift hold +4.5 ps (FF) | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
+| Hold buffers of the block | at most half of 1.0's 36,584 | 15,204 (slice 3,187 each, top 2,456) | 36,584 (slice 4,357 each, top 19,156), counted on a clean build of 9c30c95, which has 1.0.1's layouts | `make hold-census` |
+| Power of the block at the workload | report | 185.34 mW, slice 33.48 mW each (estimates) | 189.66 mW, slice 33.86 mW each (estimates) | sign-off `power`, top's `power_mw` |
+| Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.49% (VDD and VSS); slice 0.31% (estimates) | top 1.51% (VDD and VSS); slice 0.31% (estimates) | sign-off `ir`, top fed at its bumps |
+| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.25% on each rail (estimate) | 2.28% on each rail (estimate) | `make ir-total` |
+| Static IR, shift | 3% for both levels added, per stagger group | 0.45% (window A, VSS) (estimate) | 0.48% (window A, VSS) (estimate) | `make shift-ir`, top fed at its bumps |
+| Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | the same | sign-off `routing`, `drc` |
+| SLVT share | at most 35% of cells | 4.3% overall (slice 1.2%, top 9.9%) | 2.8% overall (slice 0.9%, top 5.5%) | `make slvt-share` |
+| Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; all 107 chains of the block flushed in simulation | the same | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
+| Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | the same | sign-off `goals` |
+| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | sign-off `mutants` |
 
-Placed cells are 20,947 for a slice and 59,554 for the top's own logic, 143,342
-in all with the four slices; 15,448 and 27,295 after synthesis.
+Placed cells, with taps, fill and macros left out, counted by
+`make hold-census` on each release's signed-off databases (release 1.0's on a
+clean build of commit 9c30c95, which repeated its layouts), against the plan's
+estimate of about 105,000 for the block:
+
+| level | release | placed | synthesized | hold buffers | setup rebuffers | clock and scan-enable trees | design repair and port buffers |
+|---|---|---|---|---|---|---|---|
+| `cqm_slice`, each | 1.1 | 19,757 | 15,462 | 3,187 | 537 | 524 | 47 |
+| `cqm_slice`, each | 1.0 | 20,947 | 15,461 | 4,357 | 558 | 524 | 47 |
+| `braintree_cqm`, own logic | 1.1 | 44,282 | 27,255 | 2,456 | 11,831 | 1,143 | 1,597 |
+| `braintree_cqm`, own logic | 1.0 | 59,554 | 27,249 | 19,156 | 10,827 | 1,115 | 1,207 |
+| block | 1.1 | 123,310 | 89,103 | 15,204 | 13,979 | 3,239 | 1,785 |
+| block | 1.0 | 143,342 | 89,093 | 36,584 | 13,059 | 3,211 | 1,395 |
+
+The top's worst setup path still runs from `u_slice0/wr_valid` (321 ps from
+the clock in the slice's view) through the crossbar's arbitration into a
+slice's `wr_pop`, now `u_slice0/wr_pop`, whose setup in the view fell from
+208 to 141 ps because the slice's own path behind that pin holds fewer hold
+buffers. The path meets by 46.6 ps, against 8.1 ps in release 1.0.
 
 ## Frozen RTL and outline
 
@@ -71,14 +95,18 @@ Closed:
   freeze.
 - Both levels through scan, clock trees, routing, GDS and an ECO stage, and
   their whole sign-off runs: SIGNOFF PASS, recorded in `runs/signoff.csv`.
-- The top's IR drop, which missed at 2.78% with a 25 um mesh, at 1.51% with
-  M8 and M9 straps every 6.25 um a net, split by layer on both rails
-  ([runs/closure.rst](runs/closure.rst)).
+- The block's hold buffers, which were a quarter of its cells in release 1.0,
+  at 15,204 in release 1.1 with every other target kept, counted by class
+  and by stage for both releases
+  ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
+- The top's IR drop, which missed at 2.78% with a 25 um mesh, at 1.49% with
+  M8 and M9 straps every 6.25 um a net (1.51% in release 1.0), split by layer
+  on both rails ([runs/closure.rst](runs/closure.rst)).
 - The project's own checks on the final netlists, each seen to fail on a
   bad input: flat timing, shift simulation through every chain at both
   levels, four-state reset simulation, BIST simulation of all 15 SRAMs, SLVT
-  share, shift IR fed at the bumps, both levels' functional IR added, and the
-  floorplan and chain checks.
+  share, shift IR fed at the bumps, both levels' functional IR added, the
+  floorplan and chain checks, the hold buffer census and the pin check.
 - The hand-off views of both levels (`make handoff`, below).
 
 Open, and known weaknesses:
@@ -97,6 +125,17 @@ Open, and known weaknesses:
   proofs. The scores meet their limits.
 - The top's timing model leaves out exceptions given with `-to` or
   `-through`, so it may be tighter than the constraints on such paths.
+- Hold at FF is thinner than in release 1.0 (slice +5.6 ps, top +3.8 ps),
+  because hold is now repaired only to its margin.
+- The top's signal pins are not held fixed between releases: release 1.1
+  has them on the same edges and spans as release 1.0, but most stand
+  elsewhere (integration notes, Pins). They should be fixed before the next
+  release.
+- In the shift mode our own timer reads the paths that end at the APB
+  bridge's flops up to 50 ps worse than sign-off, which passes them. The
+  flow repairs hold by our timer, so those paths may carry more hold buffers
+  than they need. We have not found why the two differ there
+  ([runs/hold_buffers.rst](runs/hold_buffers.rst)).
 
 ## Building and testing
 
@@ -108,14 +147,21 @@ It runs the sign-off command's function checks on both levels (lock, design,
 bench, coverage and mutants), the slice's flow through global placement with
 chain stitching, the equivalence proof of that netlist against the RTL, the
 early constraint checks of both levels and the floorplan check with its
-planted fault. It took 9.6 minutes on this machine from a clean clone of
-commit 1368d1c, with an empty home folder.
+planted fault. It passed in 15.1 minutes on this machine from a clean
+clone of commit 7670cb9, with an empty home folder and a sign-off run beside
+it; the commits after it add only records.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first) and then the project's own scripts on the final netlists;
 `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A stage is
 redone when the content of its inputs changes, not their dates. From a
-clean checkout of commit dae0f18 it took 50 minutes on this machine.
+clean checkout of commit 2867419 it took about 90 minutes on this
+machine, with other runs beside it.
+
+An earlier release is rebuilt from its own commit, in a clone of its own:
+`git checkout dae0f18` (release 1.0.1; release 1.0 is e2da8bd), make
+`build/` a new folder or a link to one, and run `make signoff`. Its figures
+are those of [doc/releases.rst](doc/releases.rst).
 
 Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make eco-LEVEL`, `make views-cqm_slice`, `make reset-sim`,
@@ -142,7 +188,8 @@ slice's final stage and the top's ECO stage. Those databases and the slice's
 views are read as they stand, so no layout is rebuilt from here, and a missing
 one stops the target. A file is redone when the content of its inputs
 changes, and the target fails unless every file below exists and is not
-empty and `make check-pins` passes. It took 66 s on this machine in the final build.
+empty and `make check-pins` passes. It built the 27 files in 72 s on this
+machine in release 1.1's build.
 
 | file | contents |
 |---|---|
