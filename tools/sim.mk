@@ -110,5 +110,31 @@ bist-sim-fault: $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/bist_sim tests/bis
 
 sim-faults: reset-sim-fault shift-sim-fault bist-sim-fault
 
+# RELEASE 1.2 DIRECTED TEST
+# The recreate run of the patched slice testbench, on the RTL, on the slice's
+# netlist of SIM_STAGE, and on a copy of the RTL whose ring init keeps the old
+# timer, where it must fail.
+RECREATE_DIR := build/sims/recreate
+RECREATE_BENCH := build/release_1_2/tb/cqm_slice_tb.sv
+RECREATE_FAULT_RTL := $(patsubst rtl/%,$(RECREATE_DIR)/fault/rtl/%,$(SIM_RTL))
+
+recreate-sim: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench_sim
+	$(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/rtl recreate build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) $(RECREATE_BENCH)
+
+recreate-sim-netlist: release-1-2-sources $(SIM_SLICE_SOURCES) scripts/bench_sim
+	$(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/$(SIM_STAGE) recreate $(SIM_SLICE_SOURCES) $(RECREATE_BENCH)
+
+recreate-sim-fault: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/init_keeps_timer.patch
+	@rm -rf $(RECREATE_DIR)/fault
+	@mkdir -p $(RECREATE_DIR)/fault
+	@cp -r rtl $(RECREATE_DIR)/fault/
+	patch -d $(RECREATE_DIR)/fault -p1 -s --no-backup-if-mismatch < eco/faults/init_keeps_timer.patch
+	if $(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/fault/run recreate build/sims/cells/asap7_R.v $(SIM_MACROS) \
+	    $(RECREATE_FAULT_RTL) $(RECREATE_BENCH) > $(RECREATE_DIR)/fault.txt; then \
+	  cat $(RECREATE_DIR)/fault.txt; echo "the recreate run passed a ring init that keeps the old timer"; exit 1; fi
+	@cat $(RECREATE_DIR)/fault.txt
+	@grep -q -E '^FAIL bench recreate .*interrupt' $(RECREATE_DIR)/fault.txt
+
 .PHONY: reset-sim shift-sim-cqm_slice shift-sim-braintree_cqm bist-sim
 .PHONY: reset-sim-fault shift-sim-fault bist-sim-fault sim-faults
+.PHONY: recreate-sim recreate-sim-netlist recreate-sim-fault
