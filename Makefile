@@ -38,10 +38,13 @@ include model/model.mk
 # CI
 test: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function:
+ci-function: release-1-2-sources
 	signoff lock
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/cqm_slice
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/braintree_cqm
+	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/cqm_slice_1_2
+	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/braintree_cqm_1_2
+	$(MAKE) recreate-sim recreate-sim-fault
 
 ci-flow: gpl-cqm_slice
 
@@ -69,11 +72,40 @@ signoff:
 	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-1-1-databases release-1-2-sources || status=1; \
+	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) SIM_STAGE=final recreate-sim recreate-sim-netlist recreate-sim-fault || status=1; \
 	$(MAKE) ir-total || status=1; \
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	$(MAKE) hold-census || status=1; \
 	exit $$status
+
+# RELEASE 1.2
+# Release 1.2 keeps release 1.1's RTL, netlists and layouts, and is signed off
+# with release 1.1's testbench patched as eco/ gives it, in a copy. Its
+# configurations compare each level's final layout with the database that
+# release 1.1 signed off, copied here once that level's run has passed.
+RELEASE_1_1_DIR := build/release_1_1
+RELEASE_1_2_DIR := build/release_1_2
+
+release-1-2-sources: $(wildcard tb/*) $(wildcard eco/*.patch)
+	rm -rf $(RELEASE_1_2_DIR)/tb
+	mkdir -p $(RELEASE_1_2_DIR)
+	cp -r tb $(RELEASE_1_2_DIR)/tb
+	for patch in $(wildcard eco/*.patch); do \
+	  patch -d $(RELEASE_1_2_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+release-1-1-databases:
+	grep -q '"verdict": "PASS"' build/signoff/cqm_slice/report.json
+	grep -q '"verdict": "PASS"' build/signoff/braintree_cqm/report.json
+	mkdir -p $(RELEASE_1_1_DIR)
+	cp build/cqm_slice/final/cqm_slice.def $(RELEASE_1_1_DIR)/cqm_slice.def
+	cp build/braintree_cqm/eco/braintree_cqm.def $(RELEASE_1_1_DIR)/braintree_cqm.def
+
+.PHONY: release-1-2-sources release-1-1-databases
 
 # The top's bump feed points for sign-off IR follow its grid: the committed
 # file must be what the generator makes from the final layout.
