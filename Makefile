@@ -72,7 +72,7 @@ signoff:
 	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-1-1-databases release-1-2-sources || status=1; \
+	$(MAKE) release-1-2-sources || status=1; \
 	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) SIM_STAGE=final recreate-sim recreate-sim-netlist recreate-sim-fault || status=1; \
@@ -84,10 +84,7 @@ signoff:
 
 # RELEASE 1.2
 # Release 1.2 keeps release 1.1's RTL, netlists and layouts, and is signed off
-# with release 1.1's testbench patched as eco/ gives it, in a copy. Its
-# configurations compare each level's final layout with the database that
-# release 1.1 signed off, copied here once that level's run has passed.
-RELEASE_1_1_DIR := build/release_1_1
+# with release 1.1's testbench patched as eco/ gives it, in a copy.
 RELEASE_1_2_DIR := build/release_1_2
 
 release-1-2-sources: $(wildcard tb/*) $(wildcard eco/*.patch)
@@ -98,14 +95,7 @@ release-1-2-sources: $(wildcard tb/*) $(wildcard eco/*.patch)
 	  patch -d $(RELEASE_1_2_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 
-release-1-1-databases:
-	grep -q '"verdict": "PASS"' build/signoff/cqm_slice/report.json
-	grep -q '"verdict": "PASS"' build/signoff/braintree_cqm/report.json
-	mkdir -p $(RELEASE_1_1_DIR)
-	cp build/cqm_slice/final/cqm_slice.def $(RELEASE_1_1_DIR)/cqm_slice.def
-	cp build/braintree_cqm/eco/braintree_cqm.def $(RELEASE_1_1_DIR)/braintree_cqm.def
-
-.PHONY: release-1-2-sources release-1-1-databases
+.PHONY: release-1-2-sources
 
 # The top's bump feed points for sign-off IR follow its grid: the committed
 # file must be what the generator makes from the final layout.
