@@ -272,3 +272,89 @@ reviewed in the same way. Every fix is now in the plan and the design.
        release still comes on the copy's clock edge. In shift the raw reset
        alone drives the slices, as before.
      - sign-off ``gatesim`` at the top
+
+Release 1.2
+===========
+
+Release 1.2 withdraws the timer bound's exception for a ring re-created with a
+shorter period (Release 1.2: the timer bound without exception). The note, the
+directed test and the requirements went to a reviewer who had no part in them.
+The reviewer found no sequence in which a re-created ring misses the bound, and
+reported these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-30
+     - The specification did not say when R is counted. Ring 40's one-tick
+       timer falls due, and 100 other armed rings then each start a timer
+       of 128 ticks. The interrupt came 376 cycles after the tick, against
+       264 with R = 1 at the tick, which the slice testbench used.
+     - minor
+     - R is the largest number of timers running from the tick to the
+       interrupt (interface specification, Timer bound). The slice
+       testbench widens each timer's window when a timer starts, as the
+       top's scoreboard already did. 376 cycles is within 261 + 2R for
+       R = 101.
+     - windows of the ``timers`` and ``recreate`` runs. The case itself ran
+       only in the reviewer's scratch copy.
+   * - DR-31
+     - With a tick every cycle, a running ring's deadline passed during a
+       quiesce of 33,000 cycles, and its interrupt came 32,684 cycles after
+       quiesce fell. A deadline passed by 2^15 ticks or more reads as not
+       yet passed. A stall that long does the same. The bound also did not
+       say that quiesce cycles are not counted.
+     - minor
+     - The specification now excludes quiesce cycles, adds two cycles a
+       quiesce, and states that the bound needs stalls and quiesce shorter
+       than 2^15 ticks (33 ms at the reset value of ``TIMER_TICK``). No
+       fix in release 1.2, because the RTL is frozen: a later release could
+       stop ``now`` while the slice is stopped or stalled, or keep a
+       sticky due bit.
+     - none committed (reviewer's scratch run)
+   * - DR-32
+     - The slice testbench's window closes two cycles after the bound and
+       opens one after the tick, so a one-cycle regression of the worst
+       case would pass.
+     - note
+     - Kept. The tick is taken at the next edge and the interrupt queue's
+       registered head shows an interrupt a cycle after it enters, so the
+       window closes two cycles after the bound counted from the tick's
+       edge. The worst case of the review (260 + 2R to the queue) is one
+       cycle inside the bound.
+     - the comment in the testbench
+   * - DR-33
+     - The first ``recreate`` run sent the arm and the event only after the
+       configuration ack, so the new timer started at c + 9 and its
+       deadline passed at least 9 cycles after the walker had left the ring.
+       Under the stream an init never fell in c + 1 to c + 3 of a probe,
+       and the stream's ring choice by cycle parity could send one ring
+       twice and free the port.
+     - minor
+     - The init, the arm and the event are offered in one cycle, the tick
+       comes in the event's S2 cycle or up to two later, the init is swept
+       from four before to six after the probe, and the stream alternates
+       its rings strictly. With a waiting probe, an init before it is
+       probed in its own cycle, which the note states.
+     - ``recreate`` run
+   * - DR-34
+     - A timer that fires within about six cycles of its tick under a
+       stream failed the testbench's tag check, because the lower bound
+       counted events still queued ahead of the pipeline.
+     - note
+     - The lower bound is the slice's ``produced`` count at the tick.
+     - ``timers`` and ``recreate`` runs
+   * - DR-35
+     - The walker's comment in ``cqm_mod_sweep`` still states release 1.1's
+       exception, and two lines of the note's tables were loose.
+     - note
+     - The note's tables are corrected. The RTL comment stays until the RTL
+       is next changed, since release 1.2 keeps release 1.1's RTL.
+     - none
+

@@ -367,21 +367,31 @@ accept both.
 Timer bound
 -----------
 
-Let R be the number of running timers in a slice. A timer interrupt enters the
-slice's interrupt queue within the following number of core cycles after the
-tick at which its deadline passed:
+A timer interrupt enters the slice's interrupt queue within the following
+number of core cycles after the tick at which its deadline passed, where R is
+the largest number of timers running in the slice from that tick until the
+interrupt, the expiring one included:
 
 - 261 + 2R when no event reads the state bank of the ring being probed
 - 261 + 18R when an event reads that bank every cycle
 
-Each configuration or doorbell op served in that time adds a cycle, and cycles
-in which the slice is stalled by a full output or interrupt queue are not
-counted. The top's release and merge add their own cycles before the interrupt
-leaves the ``irq`` port.
+Each configuration or doorbell op served in that time adds a cycle, and each
+quiesce adds two. Cycles in which the slice is stalled by a full output or
+interrupt queue, or held by quiesce, are not counted. The top's release and
+merge add their own cycles before the interrupt leaves the ``irq`` port.
 
-After a ring is re-created with a shorter timer period, its first expiry can
-be one round of the sweep later than the bound. A probe within three cycles of
-the ring init can still read the old, later deadline and pass over the ring.
+The bound holds for every ring, also for the first expiry after a ring is
+re-created with a shorter timer period. Release 1.1 stated that expiry as an
+exception, up to one round of the sweep late, because a probe within three
+cycles of the ring init reads the old, later deadline and passes over the ring.
+That pass-over always comes before the new deadline can pass, so release 1.1's
+design meets the bound there too, unchanged, and release 1.2 withdraws the
+exception (braintree-cqm plan, Sweep).
+
+The bound needs every stall and quiesce to last less than 2^15 ticks. A
+deadline that has passed by 2^15 ticks or more reads as not yet passed (Ops,
+Timer), so a timer that fell due during a longer stall or quiesce can fire up
+to 2^15 ticks late. This holds for release 1.1 and 1.2 alike.
 
 Entry format
 ------------

@@ -217,9 +217,13 @@ flight or not:
 - The probe reads the ring's state word through the bank read port in a cycle
   in which no op reads that bank. A probe that has found no free port for 16
   cycles takes one op slot ahead of events.
-- A probe may read a word whose write-back is still in flight. A deadline only
-  moves later, so a stale word can ask for a timer op early but never misses an
-  expiry.
+- A probe may read a word whose write-back is still in flight. Within one
+  timer a deadline only moves later, so a stale word can ask for a timer op
+  early but never misses an expiry. A ring init clears the timer, and a probe
+  in the three cycles before its write-back reads the old word and may pass
+  over the ring. The new timer needs a doorbell with arm and then an event,
+  whose deadline is computed in S2 no earlier than that probe's check, so the
+  new deadline has not passed when the walker moves on.
 - A timer op is issued only when the probe shows the deadline passed, and the
   sweep holds at most one. The op's armed and deadline checks in S2 decide, so
   an early op changes nothing.
@@ -230,7 +234,11 @@ running one (probe, check and timer op), and a timer op reaches the interrupt
 queue about five cycles after it is taken. An event stream that reads the
 probed bank every cycle adds up to 16 cycles of waiting for each running ring.
 These give the timer bound of the interface specification (Timer bound),
-which also states the one case in which a stale word can hide an expiry.
+which holds for every ring while stalls and quiesce last less than 2^15 ticks.
+Release 1.1's specification also excepted the first expiry after a ring init
+that shortens the period. Release 1.1's RTL, which
+release 1.2 keeps, meets the bound there as well (Release 1.2: the timer bound
+without exception, The case, cycle by cycle).
 
 A timer op is taken only for a timer that is due, so timers that are not due
 cost an event stream no slots (design review, DR-27).
