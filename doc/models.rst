@@ -6,8 +6,9 @@ We check the ring protocol and the slice's ring pipeline in Murphi, with one
 model each in ``model/murphi``. ``ring_protocol.m`` follows a ring's events,
 entries, interrupts and doorbells as messages between the slice, the top and
 the host. ``ring_pipe.m`` follows the slice pipeline cycle by cycle, with its
-tables, the stall, the forwarding, the bank read skip and the sweep. Both are
-checked with rumur (Debian package ``rumur``). Its C output is compiled with
+tables, the stall, the forwarding, the bank read skip and the sweep, and
+``ring_pipe_period.m`` is a variant of it with two timer periods (Two timer
+periods, below). All are checked with rumur (Debian package ``rumur``). Its C output is compiled with
 ``gcc -O2 -mcx16`` and runs on 4 threads with deadlock detection on
 (stuttering mode). Idle fields are undefined, so bubbles and empty queue slots
 add no states, and a read of an undefined field is an error.
@@ -263,6 +264,42 @@ Every planted fault fails with its own check.
        check
      - stale probe hides no expiry
 
+Two timer periods
+=================
+
+``ring_pipe_period.m`` is the pipeline model with two timer periods, long
+(2 ticks) and short (1 tick), for the case that release 1.1's interface
+specification excepted from the timer bound: a ring re-created with a shorter
+period while its old timer runs. The context RAM and the ops carry the period
+as they carry the enable, an event that starts the timer takes its op's
+period, and the "context" invariant covers both. A ring init no longer flips
+the enable. It picks, as it leaves S0, a disabled ring, an enabled one with the
+long period or an enabled one with the short period, so that the ring can be
+created again while it is enabled and its old timer runs. The other rules,
+properties and covers are those of ``ring_pipe.m``.
+
+The cover "stale probe later than a new deadline" is reached: a check passes
+over ring 0 on a word whose deadline is later than the reference's running
+timer. Its shortest witness is an arm and an event (a long timer), a ring init
+with the short period, an arm and an event: the probe reads the bank while the
+init is in write-back, and the check one cycle later finds the init's cleared
+timer bit while the second event is in S2 starting the short timer. The
+assertions that a stale probe hides no expiry and that no due ring is passed
+over twice hold.
+
+``make model-period`` runs it with a time-out of 40 minutes, apart from
+``make model``, because its search is about five times the size of
+``ring_pipe.m``'s. It passed with no error in 40,133,301 states and
+372,477,770 rules fired, in 1,521 s on 4 threads beside a sign-off run. The
+cover was hit 6,048 times, the due-ring pass-over 320,256 times and the full
+ring firing under traffic 12,480 times. A variant whose ring init leaves the
+ring armed also passed (no error in 40,092,214 states, 2,059 s on 3 threads,
+in a run outside the make targets), so the arm that a new timer needs after a ring init
+is not what protects the case. The planted faults of ``make model-faults`` are
+made from ``ring_pipe.m`` only. Three of them took 776 to 2,087 s on one thread
+when made from the two-period model, past their time-out, and each still
+failed with its own message.
+
 What the models leave out
 =========================
 
@@ -282,9 +319,9 @@ The pipeline model leaves out:
   on them
 - ring sizes above 1, count values above the threshold (the count saturates
   at 2 instead of 255), the overflow bit and the drop counters
-- the context fields other than enable, so the period is always 1 tick. A
-  ring re-created with a shorter period, the exception stated with the timer
-  bound, cannot occur.
+- the context fields other than enable, so the period is always 1 tick and
+  a ring re-created with a shorter period cannot occur. The two-period model
+  above covers that case.
 - the 16-bit ``now`` and its compare over half the range. Deadlines here never
   wrap, so a stall or quiesce of more than 2^15 ticks, after which the probe
   and S2 read a passed deadline as not yet due, is not covered.

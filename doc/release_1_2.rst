@@ -79,16 +79,28 @@ The case, cycle by cycle
        c + 2)
      - probes as in normal operation
 
-The stale pass-over ends at the latest in cycle c + 4. The new deadline is
-computed no earlier than cycle c + 4 and lies at least one tick after ``now``
-of that cycle, so it cannot have passed at the check. The walker comes back to
-X within one round, and the bound already allows a deadline that passes just
-after the walker has left a ring. The pass-over in cycles c + 4 and c + 5, on a
-timer bit that has not caught up with the new timer, is the same as after any
-other timer start, and is also within the bound.
+The stale pass-over ends at the latest in cycle c + 4. A check in c + 1 to
+c + 3 compares the old deadline with ``now`` of its own cycle, and the new
+deadline is computed in S2 no earlier than c + 4 (c + 3 even if a new timer
+needed no arm), at least one tick after ``now`` of that cycle, so it has not
+passed at the check. A check in c + 4 finds the timer bit already cleared by
+the init's write-back and takes X as idle. The walker comes back to X within
+one round, and the bound already allows a deadline that passes just after the
+walker has left a ring. The pass-over in cycles c + 4 and c + 5, on a timer bit
+that has not caught up with the new timer, is the same as after any other
+timer start, and is also within the bound.
 
 Release 1.1's exception therefore never applies. It was written from the stale
-read alone, without the arm that every new timer needs after a ring init.
+read alone, without the timing of the new timer's start and of the timer bit.
+
+The pipeline's Murphi model was extended to two periods (``ring_pipe_period.m``,
+``make model-period``), with a ring init that may create the ring again,
+enabled, with the short period while its old, long timer runs. Its cover of a
+probe that passes over the ring on a stale word later than the new deadline
+is reached, and its assertions that a stale probe hides no expiry and that no
+expiry is missed hold (braintree-cqm model checking, Two timer periods). The
+model also holds with a ring init that leaves the ring armed, so the arm is not
+what protects the case: the timer bit and the new deadline's timing are.
 
 Other ops and conditions
 ------------------------

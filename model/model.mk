@@ -13,7 +13,7 @@ MURPHI_FAULT_TIMEOUT := 600
 
 RUMUR_FLAGS := --deadlock-detection stuttering --colour off
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-period
 
 $(MURPHI_BUILD)/%.c: $(MURPHI_SOURCE)/%.m
 	@mkdir -p $(@D)
@@ -42,6 +42,27 @@ model: $(MURPHI_MODELS:%=$(MURPHI_BUILD)/%.bin)
 	  fi; \
 	done; \
 	exit $$status
+
+# TWO TIMER PERIODS
+# ring_pipe with a ring init that may create the ring again with another
+# period while its old timer runs. Its search is about five times the size of
+# ring_pipe's, so it stands apart, with its own time-out.
+MURPHI_PERIOD_TIMEOUT := 2400
+
+model-period: $(MURPHI_BUILD)/ring_pipe_period.bin
+	@log=$(MURPHI_BUILD)/ring_pipe_period.log; \
+	timeout $(MURPHI_PERIOD_TIMEOUT) $(MURPHI_BUILD)/ring_pipe_period.bin > $$log 2>&1; \
+	code=$$?; \
+	summary=$$(grep -E '^[[:space:]]*[0-9]+ states' $$log | tail -n 1 | sed 's/^[[:space:]]*//'); \
+	if [ $$code -eq 0 ] && grep -q 'No error found' $$log; then \
+	  echo "PASS ring_pipe_period: $$summary"; \
+	elif [ $$code -eq 124 ]; then \
+	  echo "FAIL ring_pipe_period: no result within $(MURPHI_PERIOD_TIMEOUT) s"; exit 1; \
+	else \
+	  echo "FAIL ring_pipe_period: exit $$code, see $$log"; \
+	  grep -A 2 'error trace for' $$log | tail -n 1; \
+	  exit 1; \
+	fi
 
 # PLANTED FAULTS
 
