@@ -23,6 +23,9 @@ COMMIT``).
    * - 1.1
      - ``2867419``
      - 2026-12-21
+   * - 1.2
+     - ``6e1b8af``
+     - 2026-12-21
 
 Every run below was made on the project's build machine. Their outputs are
 in the run records Hand-off (sections Planted faults, Hand-off views and
@@ -149,3 +152,57 @@ Changes against release 1.0.1:
        this run
    * - RTL, testbench, constraints, limits
      - none
+
+Release 1.2
+===========
+
+Release 1.2 has the RTL, netlists, layouts and views of release 1.1, and
+withdraws the timer bound's exception for a ring re-created with a shorter
+period, which release 1.1's RTL was found to meet (Release 1.2: the timer
+bound without exception; ``runs/release_1_2.rst``). Its sign-off
+configurations (``signoff/cqm_slice_1_2.toml`` and
+``signoff/braintree_cqm_1_2.toml``) run release 1.1's layouts against the
+testbench patched by ``eco/testbench.patch``.
+
+- ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of commit
+  ``6e1b8af`` gave SIGNOFF PASS on ``cqm_slice`` (28 checks) and
+  ``braintree_cqm`` (29), which repeated release 1.1's figures, and on
+  ``cqm_slice_1_2`` (28) and ``braintree_cqm_1_2`` (29). The final DEFs,
+  netlists and slice views were byte for byte those of release 1.1's run,
+  and the GDS files equal by layout. The ``recreate`` run passed on the RTL
+  and the slice's final netlist and failed on its planted fault, and every
+  one of the project's own checks passed on the final netlists.
+- ``signoff run --release`` on ``cqm_slice_1_2`` and ``braintree_cqm_1_2``
+  in the same checkout gave SIGNOFF PASS with the release bars (29 and 30
+  checks), with ``signoff/pending`` empty.
+- The planted faults of the simulations, the analyses, the IR sum, the IR
+  breakdown and the pin check each failed as they should, on the same
+  build.
+- ``make handoff`` on the same build wrote all 27 hand-off files, and
+  ``make check-pins`` passed against release 1.1's hand-off LEF.
+- ``make test``, which CI runs, passed in 14.2 minutes from a clean clone of
+  commit ``6e1b8af``.
+
+Changes against release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - interface specification
+     - Timer bound with no exception for a re-created ring, R defined as the
+       most timers running from the tick to the interrupt, quiesce cycles
+       not counted, and the limit of stalls and quiesce shorter than 2^15
+       ticks stated
+   * - testbench, as ``eco/testbench.patch`` on a copy
+     - the scoreboard's doubled bound after a shorter period removed, the
+       slice testbench's ``recreate`` run, its R counted as specified and
+       its timer tag bounded by the slice's ``produced`` count
+   * - sign-off configurations and checks
+     - the 1.2 configurations, ``make recreate-sim``,
+       ``recreate-sim-netlist`` and ``recreate-sim-fault``, run by ``make
+       signoff`` and CI
+   * - RTL, constraints, flow, layouts, views
+     - none
+

@@ -291,3 +291,23 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 46,447 (cells 6,676, SRAMs and slices 39,771, sign-off)
      - `handoff.rst`, `hold_buffers.rst`
+   * - make signoff, clean checkout, commit 6e1b8af (release 1.2)
+     - ``cqm_slice``, ``cqm_slice_1_2``
+     - final, GDS, views, byte for byte release 1.1's; SIGNOFF PASS on both configurations; release PASS on ``cqm_slice_1_2``
+     - +48.8 (sign-off, both modes)
+     - 0
+     - +5.6 ps at FF; 3,187 hold buffers
+     - 0
+     - 0 (sign-off DRC)
+     - 4,582 (cells 3,318, SRAMs 1,264, sign-off)
+     - `release_1_2.rst`
+   * - make signoff, clean checkout, commit 6e1b8af (release 1.2)
+     - ``braintree_cqm``, ``braintree_cqm_1_2``
+     - ECO, GDS, byte for byte release 1.1's DEF; SIGNOFF PASS on both configurations; release PASS on ``braintree_cqm_1_2``; IR 1.49%
+     - +46.6 (sign-off, both modes, against the slice's views)
+     - 0
+     - +3.8 ps at FF; 2,456 hold buffers
+     - 0
+     - 0 (sign-off DRC)
+     - 46,447 (cells 6,676, SRAMs and slices 39,771, sign-off)
+     - `release_1_2.rst`

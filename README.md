@@ -11,58 +11,63 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: release 1.1, signed off at both levels.** One `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of commit 2867419 gave `SIGNOFF
-PASS` on `cqm_slice` and on `braintree_cqm`, every one of the project's own
-checks passed on the final netlists, and `signoff run --release` on each level
-in the same checkout then gave `SIGNOFF PASS` with the release bars. Release
-1.1 keeps the RTL (frozen at commit 465dfa2), the outline, bump pitch,
-constraints and limits of release 1.0, and changes only how the layout repairs
-hold. The block's hold buffers fell from 36,584 to 15,204 and its placed
-cells from 143,342 to 123,310, against the plan's estimate of about
-105,000 ([runs/hold_buffers.rst](runs/hold_buffers.rst)). The make run's
-top-level make was stopped by mistake during the top's global route, when
-another run was being stopped; the layout stages went on to the top's GDS,
-and the same command in the same checkout went on from there without redoing
-a stage. Every 1.1 figure below comes from that run and the steps after it on
-the same build ([runs/handoff.rst](runs/handoff.rst)); the 1.0.1 figures come from the
-clean-checkout run of commit dae0f18 ([runs/closure.rst](runs/closure.rst)),
-which repeated release 1.0 (commit e2da8bd) exactly. Figures that rest on the
-SRAMs' typical-only views or their estimated power are marked as estimates.
-The commits after 2867419 add only records and a stronger planted input
-for the SLVT check (`make slvt-share-fault`), whose old one passed on release
-1.1's smaller top. Each release is listed with its commit and the runs that
-signed it off in [doc/releases.rst](doc/releases.rst), and each can be rebuilt
-from its commit (Building and testing, below).
+**Status: release 1.2, signed off at both levels.** Release 1.2 has release
+1.1's RTL, netlists and layouts, and withdraws the timer bound's exception for
+a ring re-created with a shorter period: release 1.1's RTL was found to meet
+the bound there, by a cycle-by-cycle analysis, an independent review and a
+directed test (`recreate`), so no ECO was needed
+([doc/release_1_2.rst](doc/release_1_2.rst),
+[runs/release_1_2.rst](runs/release_1_2.rst)). One `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of commit 6e1b8af rebuilt release
+1.1's levels, which repeated every release 1.1 figure and gave `SIGNOFF PASS`
+on `cqm_slice` and `braintree_cqm`, and then gave `SIGNOFF PASS` on the
+release 1.2 configurations (`cqm_slice_1_2`, `braintree_cqm_1_2`), which run
+the same layouts against the patched testbench. `signoff run --release` on
+both 1.2 configurations in the same checkout then gave `SIGNOFF PASS` with the
+release bars. Every figure
+below comes from that run and the steps after it on the same build; the
+release 1.1 figures come from the clean-checkout run of commit 2867419
+([runs/handoff.rst](runs/handoff.rst)). The final DEFs, netlists and slice
+views of the two runs are byte for byte equal. The review also found that the
+bound needs stalls and quiesce shorter than 2^15 ticks, a limit of release 1.1
+as well, which stays open (below). Figures that rest on the SRAMs'
+typical-only views or their estimated power are marked as estimates. The
+commits after 6e1b8af add only records. Each release is listed with its
+commit and the runs that signed it off in [doc/releases.rst](doc/releases.rst),
+and each can be rebuilt from its commit (Building and testing, below).
 
 ## Targets and results
 
-| target | limit | release 1.1 (2867419) | release 1.0.1 (dae0f18) | run |
+| target | limit | release 1.2 (6e1b8af) | release 1.1 (2867419) | run |
 |---|---|---|---|---|
 | Dual-slice throughput | at least 2,000 events per 1,000 cycles | 2,000 | 2,000 | bench `workload` |
 | Single-ring throughput | at least 1,000 events per 1,000 cycles | 1,002 | 1,002 | bench `single_ring` |
 | Event to write request, uncontended | at most 14 cycles | 11 | 11 | bench `latency` |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks; release PASS, 29 | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | whole `signoff run`, recorded; `--release` |
-| Setup at SS | slack at least 0, and 1.0's | slice +48.8 ps; top +46.6 ps (against the slice's views) | slice +34.9 ps; top +8.1 ps | sign-off `slack`, both modes |
-| Hold at FF | slack at least 0 | slice +5.6 ps; top +3.8 ps | slice +10.1 ps; top +19.7 ps | sign-off `slack`, both modes |
-| Flat timing across the levels | slack at least 0, setup at least 1.0's | func setup +33.9 ps (SS), hold +5.6 ps (FF); shift hold +4.5 ps (FF) | func setup +10.6 ps (SS), hold +9.4 ps (FF); shift hold +12.2 ps (FF) | `make flat-timing` |
-| Hold buffers of the block | at most half of 1.0's 36,584 | 15,204 (slice 3,187 each, top 2,456) | 36,584 (slice 4,357 each, top 19,156), counted on a clean build of 9c30c95, which has 1.0.1's layouts | `make hold-census` |
-| Power of the block at the workload | report | 185.34 mW, slice 33.48 mW each (estimates) | 189.66 mW, slice 33.86 mW each (estimates) | sign-off `power`, top's `power_mw` |
-| Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.49% (VDD and VSS); slice 0.31% (estimates) | top 1.51% (VDD and VSS); slice 0.31% (estimates) | sign-off `ir`, top fed at its bumps |
-| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.25% on each rail (estimate) | 2.28% on each rail (estimate) | `make ir-total` |
-| Static IR, shift | 3% for both levels added, per stagger group | 0.45% (window A, VSS) (estimate) | 0.48% (window A, VSS) (estimate) | `make shift-ir`, top fed at its bumps |
+| Timer bound | 261 + 2R cycles (261 + 18R under a stream on the probed bank), with no exception | holds for a re-created ring: latest 261 of 264 and 263 of 280 cycles in the `recreate` run, on the RTL and the slice's final netlist; needs stalls and quiesce under 2^15 ticks (open) | stated with an exception for a re-created ring (one more round) | `make recreate-sim`, `make recreate-sim-netlist`; bench `timers` |
+| Slice sign-off | SIGNOFF PASS | `cqm_slice_1_2` PASS, 28 checks; release PASS, 29 | PASS, 28 checks; release PASS, 29 | whole `signoff run`, recorded; `--release` |
+| Top sign-off | SIGNOFF PASS | `braintree_cqm_1_2` PASS, 29 checks; release PASS, 30 | PASS, 29 checks; release PASS, 30 | whole `signoff run`, recorded; `--release` |
+| Setup at SS | slack at least 0 | slice +48.8 ps; top +46.6 ps (against the slice's views) | the same | sign-off `slack`, both modes |
+| Hold at FF | slack at least 0 | slice +5.6 ps; top +3.8 ps | the same | sign-off `slack`, both modes |
+| Flat timing across the levels | slack at least 0 | func setup +33.9 ps (SS), hold +5.6 ps (FF); shift hold +4.5 ps (FF) | the same | `make flat-timing` |
+| Hold buffers of the block | at most half of 1.0's 36,584 | 15,204 (slice 3,187 each, top 2,456) | the same | `make hold-census` |
+| Power of the block at the workload | report | 185.34 mW, slice 33.48 mW each (estimates) | the same | sign-off `power`, top's `power_mw` |
+| Static IR, functional, each level | top 2.0%, slice 0.4% at the workload's power | top 1.49% (VDD and VSS); slice 0.31% (estimates) | the same | sign-off `ir`, top fed at its bumps |
+| Static IR, functional, both levels added | 3% at 1.25 times the workload's power | 2.25% on each rail (estimate) | the same | `make ir-total` |
+| Static IR, shift | 3% for both levels added, per stagger group | 0.45% (window A, VSS) (estimate) | the same | `make shift-ir`, top fed at its bumps |
 | Routing and DRC | no marker | 0 router violations and 0 DRC at both levels | the same | sign-off `routing`, `drc` |
-| SLVT share | at most 35% of cells | 4.3% overall (slice 1.2%, top 9.9%) | 2.8% overall (slice 0.9%, top 5.5%) | `make slvt-share` |
+| SLVT share | at most 35% of cells | 4.3% overall (slice 1.2%, top 9.9%) | the same | `make slvt-share` |
 | Scan chains | at most 320 flops, within 10% | slice 19 chains of 304 to 305, top 31 of 307 to 308; all 107 chains of the block flushed in simulation | the same | `make check-floorplan-LEVEL`, `make shift-sim-LEVEL` |
+| BIST and reset | every SRAM passes; control outputs known after reset | 15 SRAMs; 8 control outputs known in four-state simulation of the final netlists | the same | `make bist-sim`, `make reset-sim` |
 | Die | about 390 x 194 um, near 2:1 | 389.664 x 193.050 um (2.02:1); slice 63.504 x 128.520 um | the same | sign-off `goals` |
-| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | top 99.5% and 99.1%; slice 100% and 98.9% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | top 99.5% and 99.1%; slice 100% and 98.9% | the same | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 and 17; slice 26 and 17 by the top-level bench alone, as a release counts (29 and 19 with its own bench) | the same | sign-off `mutants` |
+| ECO | cells added and nets rerouted | 0 and 0: no ECO was needed | | release 1.2 note |
 
 Placed cells, with taps, fill and macros left out, counted by
 `make hold-census` on each release's signed-off databases (release 1.0's on a
 clean build of commit 9c30c95, which repeated its layouts), against the plan's
-estimate of about 105,000 for the block:
+estimate of about 105,000 for the block. Release 1.2's databases are release
+1.1's, and its census gave the same counts:
 
 | level | release | placed | synthesized | hold buffers | setup rebuffers | clock and scan-enable trees | design repair and port buffers |
 |---|---|---|---|---|---|---|---|
@@ -108,8 +113,25 @@ Closed:
   share, shift IR fed at the bumps, both levels' functional IR added, the
   floorplan and chain checks, the hold buffer census and the pin check.
 - The hand-off views of both levels (`make handoff`, below).
+- The timer bound with no exception for a re-created ring (release 1.2): the
+  case worked cycle by cycle, reviewed by a reviewer who had no part in it
+  (DR-30 to DR-35 of the design review), and tested by the `recreate` run on
+  the RTL and the slice's final netlist, which fails on a planted ring init
+  that keeps the old timer.
 
 Open, and known weaknesses:
+- The timer bound needs every stall and quiesce to last less than 2^15
+  ticks (33 ms at the reset value of `TIMER_TICK`): a deadline passed by
+  that much reads as not yet passed, so its interrupt can come up to 2^15
+  ticks late (DR-31). This is in release 1.1's RTL too. Removing it needs an
+  RTL change, such as stopping `now` while the slice is stalled or
+  quiesced, which release 1.2, with no ECO, does not make.
+- The `recreate` run could not be seen failing on release 1.1's RTL, which
+  meets the bound in that case; it fails only on its planted fault. The
+  reviewer's case of timers started after a deadline's tick (DR-30) ran only
+  in a scratch copy of the testbench.
+- The walker's comment in `cqm_mod_sweep` still states release 1.1's
+  exception, because the RTL is frozen at release 1.1.
 - Power, IR and every timing figure through an SRAM are estimates: the kit's
   SRAMs have typical-only views and no power model, so their power is the
   specification's estimate at an access every cycle.
@@ -127,10 +149,11 @@ Open, and known weaknesses:
   `-through`, so it may be tighter than the constraints on such paths.
 - Hold at FF is thinner than in release 1.0 (slice +5.6 ps, top +3.8 ps),
   because hold is now repaired only to its margin.
-- The top's signal pins are not held fixed between releases: release 1.1
+- The top's signal pins are not held fixed by a committed file: release 1.1
   has them on the same edges and spans as release 1.0, but most stand
-  elsewhere (integration notes, Pins). They should be fixed before the next
-  release.
+  elsewhere (integration notes, Pins). Release 1.2's are release 1.1's,
+  checked against release 1.1's hand-off LEF by `make check-pins`, because
+  its layout is release 1.1's.
 - In the shift mode our own timer reads the paths that end at the APB
   bridge's flops up to 50 ps worse than sign-off, which passes them. The
   flow repairs hold by our timer, so those paths may carry more hold buffers
@@ -144,22 +167,26 @@ The test command, which CI runs:
     make test
 
 It runs the sign-off command's function checks on both levels (lock, design,
-bench, coverage and mutants), the slice's flow through global placement with
-chain stitching, the equivalence proof of that netlist against the RTL, the
-early constraint checks of both levels and the floorplan check with its
-planted fault. It passed in 15.1 minutes on this machine from a clean
-clone of commit 7670cb9, with an empty home folder and a sign-off run beside
-it; the commits after it add only records.
+bench, coverage and mutants), the lock, design and bench checks of the release
+1.2 configurations, the `recreate` run and its planted fault, the slice's flow
+through global placement with chain stitching, the equivalence proof of that
+netlist against the RTL, the early constraint checks of both levels and the
+floorplan check with its planted fault. It passed in 14.2 minutes on this
+machine from a clean clone of commit 6e1b8af, with an empty home folder and a
+sign-off run beside it; the commits after it add only records.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
-(slice first) and then the project's own scripts on the final netlists;
-`make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A stage is
-redone when the content of its inputs changes, not their dates. From a
-clean checkout of commit 2867419 it took about 90 minutes on this
-machine, with other runs beside it.
+(slice first), then on the release 1.2 configurations, which take the same
+layouts with the testbench patched by `eco/testbench.patch` in a copy
+(`make release-1-2-sources`), and then the project's own scripts on the final
+netlists; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A
+stage is redone when the content of its inputs changes, not their dates. From
+a clean checkout of commit 6e1b8af it took 2 hours on this machine, with a CI
+run beside it for the first 14 minutes.
 
 An earlier release is rebuilt from its own commit, in a clone of its own:
-`git checkout dae0f18` (release 1.0.1; release 1.0 is e2da8bd), make
+`git checkout 2867419` (release 1.1; release 1.0.1 is dae0f18 and release
+1.0 e2da8bd), make
 `build/` a new folder or a link to one, and run `make signoff`. Its figures
 are those of [doc/releases.rst](doc/releases.rst).
 
@@ -171,7 +198,9 @@ Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make bump-sources`, `make pin-table` (the integration notes' pin tables),
 `make check-pins` (those tables and the top's hand-off LEF against its final
 DEF), `make check-floorplan-LEVEL`, their `-fault` targets,
-`make handoff` (below) and `make model` (the Murphi models, outside CI).
+`make handoff` (below), `make recreate-sim`, `make recreate-sim-netlist` and
+`make recreate-sim-fault` (release 1.2's directed run of the patched slice
+testbench), and `make model` (the Murphi models, outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
@@ -189,7 +218,7 @@ views are read as they stand, so no layout is rebuilt from here, and a missing
 one stops the target. A file is redone when the content of its inputs
 changes, and the target fails unless every file below exists and is not
 empty and `make check-pins` passes. It built the 27 files in 72 s on this
-machine in release 1.1's build.
+machine in release 1.2's build.
 
 | file | contents |
 |---|---|
@@ -240,7 +269,9 @@ inside a name escaped.
 |---|---|
 | `rtl/` | RTL, one module per file |
 | `model/` | reference model, SRAM simulation models, Murphi models |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench, frozen at release 1.1 |
+| `eco/` | release 1.2's testbench patch and its planted fault |
+| `designs/` | the slice's design description, and both levels' for release 1.2 |
 | `tests/` | benches of the project's own simulations |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages by level |
