@@ -32,9 +32,11 @@ views of the two runs are byte for byte equal. The review also found that the
 bound needs stalls and quiesce shorter than 2^15 ticks, a limit of release 1.1
 as well, which stays open (below). Figures that rest on the SRAMs'
 typical-only views or their estimated power are marked as estimates. The
-commits after 6e1b8af add only records. Each release is listed with its
-commit and the runs that signed it off in [doc/releases.rst](doc/releases.rst),
-and each can be rebuilt from its commit (Building and testing, below).
+commits after 6e1b8af add records, documents and the two-period Murphi model
+(`make model-period`), none of which `make signoff` or `make test` runs. Each
+release is listed with its commit and the runs that signed it off in
+[doc/releases.rst](doc/releases.rst), and each can be rebuilt from its commit
+(Building and testing, below).
 
 ## Targets and results
 
@@ -173,7 +175,9 @@ through global placement with chain stitching, the equivalence proof of that
 netlist against the RTL, the early constraint checks of both levels and the
 floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
-sign-off run beside it; the commits after it add only records.
+sign-off run beside it. The later commits change only documents, records, the
+Murphi models and their make include, and it passed again from a clean clone
+of the last of them, with nothing beside it.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first), then on the release 1.2 configurations, which take the same
