@@ -145,11 +145,11 @@ Other ops and conditions
 Change
 ------
 
-No RTL change is needed, so synthesis of a patched unit adds no cell and no
-flop, and there is no layout ECO: release 1.2's netlists and layouts are
-release 1.1's. The ECO flow that the change would have used (new logic placed
-beside its fanin, incremental routing of the changed nets, a new scan flop on
-an existing chain) was not built.
+No RTL change is needed, so there is no patched unit to synthesize, no cell
+or flop is added, and there is no layout ECO: release 1.2's netlists and
+layouts are release 1.1's. The ECO flow that a change would have used (new
+logic placed beside its fanin, incremental routing of the changed nets, a new
+scan flop on an existing chain) was not built.
 
 Release 1.2 changes:
 
