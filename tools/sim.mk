@@ -135,6 +135,50 @@ recreate-sim-fault: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench
 	@cat $(RECREATE_DIR)/fault.txt
 	@grep -q -E '^FAIL bench recreate .*interrupt' $(RECREATE_DIR)/fault.txt
 
+# RELEASE 1.3 DIRECTED TESTS
+# The stop runs of the slice testbench. In release 1.3's copy of the project
+# (make's working folder $(RELEASE_1_3_DIR)), rtl/ and tb/ are the patched
+# ones: age-sim runs them on the RTL, age-sim-netlist on the slice's netlist
+# of SIM_STAGE, and age-sim-fault on a copy of the RTL that ignores the age,
+# where each must fail. From the project's own folder, age-sim-released runs
+# them on release 1.1's RTL, where each must fail too.
+AGE_TESTS := long_stop trickle epoch_edge
+AGE_DIR := build/sims/age
+AGE_FAULT_RTL := $(patsubst rtl/%,$(AGE_DIR)/fault/rtl/%,$(SIM_RTL))
+
+age-sim: $(addprefix age-sim-,$(AGE_TESTS))
+
+$(addprefix age-sim-,$(AGE_TESTS)): age-sim-%: build/sims/cells/asap7_R.v scripts/bench_sim
+	$(SIM_ENV) scripts/bench_sim $(AGE_DIR)/rtl/$* $* build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) tb/cqm_slice_tb.sv
+
+age-sim-netlist: $(SIM_SLICE_SOURCES) scripts/bench_sim
+	@status=0; for test in $(AGE_TESTS); do \
+	  $(SIM_ENV) scripts/bench_sim $(AGE_DIR)/$(SIM_STAGE)/$$test $$test $(SIM_SLICE_SOURCES) tb/cqm_slice_tb.sv \
+	    || status=1; done; exit $$status
+
+# $(1) label, $(2) sources, $(3) what they are
+define age_must_fail
+	@for test in $(AGE_TESTS); do \
+	  if $(SIM_ENV) scripts/bench_sim $(AGE_DIR)/$(1)/$$test $$test $(2) > $(AGE_DIR)/$(1)_$$test.txt; then \
+	    cat $(AGE_DIR)/$(1)_$$test.txt; echo "the $$test run passed $(3)"; exit 1; fi; \
+	  cat $(AGE_DIR)/$(1)_$$test.txt; \
+	  grep -q -E "^FAIL bench $$test .*no timer interrupt" $(AGE_DIR)/$(1)_$$test.txt || exit 1; \
+	done
+endef
+
+age-sim-fault: build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/overdue_ignored.patch
+	@rm -rf $(AGE_DIR)/fault
+	@mkdir -p $(AGE_DIR)/fault
+	@cp -r rtl $(AGE_DIR)/fault/
+	patch -d $(AGE_DIR)/fault -p1 -s --no-backup-if-mismatch < eco/faults/overdue_ignored.patch
+	$(call age_must_fail,fault/run,build/sims/cells/asap7_R.v $(SIM_MACROS) $(AGE_FAULT_RTL) tb/cqm_slice_tb.sv,a sweep that ignores the timer age)
+
+age-sim-released: build/release_1_3/.sources build/sims/cells/asap7_R.v scripts/bench_sim
+	@mkdir -p $(AGE_DIR)
+	$(call age_must_fail,released,build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) build/release_1_3/tb/cqm_slice_tb.sv,release 1.1's RTL)
+
+.PHONY: age-sim age-sim-netlist age-sim-fault age-sim-released $(addprefix age-sim-,$(AGE_TESTS))
+
 .PHONY: reset-sim shift-sim-cqm_slice shift-sim-braintree_cqm bist-sim
 .PHONY: reset-sim-fault shift-sim-fault bist-sim-fault sim-faults
 .PHONY: recreate-sim recreate-sim-netlist recreate-sim-fault
