@@ -314,10 +314,9 @@ reported these.
      - The specification now excludes quiesce cycles, adds two cycles a
        quiesce, and states that the bound needs stalls and quiesce shorter
        than 2^15 ticks (33 ms at the reset value of ``TIMER_TICK``). No
-       fix in release 1.2, because the RTL is frozen: a later release could
-       stop ``now`` while the slice is stopped or stalled, or keep a
-       sticky due bit.
-     - none committed (reviewer's scratch run)
+       fix in release 1.2, because the RTL is frozen. Closed in release
+       1.3 by the timer ages (Release 1.3).
+     - ``long_stop`` run (release 1.3)
    * - DR-32
      - The slice testbench's window closes two cycles after the bound and
        opens one after the tick, so a one-cycle regression of the worst
@@ -358,3 +357,104 @@ reported these.
        is next changed, since release 1.2 keeps release 1.1's RTL.
      - none
 
+
+Release 1.3
+===========
+
+Release 1.3 removes the Timer bound's limit on the length of a stall or
+quiesce (Release 1.3: timers through stops of any length). The plan and the
+requirements went to a reviewer who had no part in them, before the layout
+was changed. The reviewer simulated quiesce and stalls of 8,190 to 140,000
+cycles with periods of 1 and 128 ticks, trickles of pops and the corner
+alignments below in a directed testbench of its own, and found two cases that
+broke the first version of the change. After the fix below and one more change
+(DR-41), a second review reran those cases and compared the released and the
+patched slice cycle by cycle under random traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-36
+     - The first version captured the age in S1 and forwarded it from the
+       three results ahead. With a tick every cycle, a ring's 128-tick timer
+       and a stream of events to it and two other rings, the output queue held
+       full and one write popped every 500 to 12,000 cycles, every op on the
+       ring forwarded the age from the op ahead and none read the map. The
+       walker saw the timer as overdue, but its timer op did not fire, and the
+       interrupt came at 264 to 270 counted cycles against 263, or only by
+       threshold. Release 1.1 fails this trickle as well, with no single long
+       stop.
+     - breaks the bound
+     - S2 reads the age from the map in the cycle that the op leaves S2, and
+       neither captures nor forwards it. Six flops and the S2 epoch count go.
+     - ``trickle`` run, pops every 500, 4,000, 7,000 and 12,000 cycles (the
+       last does not fail on the first version, only on release 1.1)
+   * - DR-37
+     - In the first version, a timer of one tick started two ticks before an
+       epoch, because its age is written a cycle after S2 and a write-back
+       wins over an epoch in the same cycle. A timer op that read age 11 in S1
+       and then waited in S2 through one epoch left with ``now - deadline``
+       exactly 2^15 and did not fire (268 counted cycles against 263).
+     - breaks the bound
+     - The same as DR-36.
+     - ``epoch_edge`` run, trial 0 at the exact alignment and 26 trials
+       around it
+   * - DR-38
+     - The plan's margin argument for a captured age was wrong, and the RTL
+       comment said that a young timer has run less than 2^14 ticks, where
+       the write-back lag allows 2^14 + 1.
+     - note
+     - The plan and the comment give the bounds as they are: at least
+       2^13 - 1 ticks for age 01, at most 2^14 + 1 for a younger timer.
+     - none
+   * - DR-39
+     - The interface specification still stated the 2^15-tick limit and
+       defined expiry by the 16-bit compare alone.
+     - note
+     - Timer bound and Ops state release 1.3's rule, and what releases 1.1
+       and 1.2 do.
+     - none
+   * - DR-40
+     - The new walker comment said that a stale word passes over a ring only
+       before the new deadline has passed. With a one-tick period and a tick
+       every cycle the check can come one cycle after it. This is within the
+       round that the bound allows and was reasoned, not run. Two ``assign``
+       lines were out of line.
+     - note
+     - The comment is reworded and the lines aligned.
+     - none
+   * - DR-41
+     - The pipe now reads the running bit and the age from the map in S2, at
+       ``s2_ring``, instead of reading the running bit in S1. The second
+       review showed the running bit to be exactly release 1.1's in every
+       case: between the S1 and the S2 read only the two results ahead can
+       reach the map, and for their rings both designs forward. 15 random
+       runs of about 41,500 timer ops compared the two slices output for
+       output with no mismatch. The read puts a 256-to-1 multiplexer ahead of
+       the S2 logic in the same cycle.
+     - note
+     - Timing is judged at sign-off of the ECO (Release 1.3, ECO).
+     - sign-off timing of the slice
+   * - DR-42
+     - A stray blank line in S1, and the S2 comment did not say that the op
+       in write-back is missing from the map only in its first cycle there.
+     - note
+     - Both mended.
+     - none
+
+Cases that did not break the final version, all simulated within the bound
+and with no early fire: quiesce and stalls by a full output queue of 8,190 to
+140,000 cycles at periods of 1 and 128 ticks, a timer started by an event that
+drains during a quiesce of 40,000 cycles, the trickles and the corner case
+above, and the project's slice testbench runs. Reasoned only: a stall by a
+full interrupt queue (the same ``stall`` as the output queue's, run by
+``long_stop`` but not in the reviewer's testbench), hold by the init sweep and
+BIST, a core reset in the middle of a stop, ``TIMER_TICK`` written during a
+stop, an epoch in the same cycle as a write-back, a probe check or an S2
+check, and a ring re-created with another period during a stop.

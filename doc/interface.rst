@@ -350,8 +350,11 @@ events. An op sees the effect of every earlier op on its ring.
   armed. A doorbell with ``db_arm`` = 0 only stores the consumer index. A
   doorbell to a ring that is not enabled is ignored.
 - Timer. The sweep issues it for a ring whose timer runs and whose deadline has
-  passed (``now - deadline``, modulo 2^16, below 2^15). It stops the timer, and
-  fires the interrupt if the ring is armed.
+  passed. It stops the timer, and fires the interrupt if the ring is armed. A
+  timer that started less than two epochs of 2^13 ticks ago has passed its
+  deadline when ``now - deadline``, modulo 2^16, is below 2^15. An older one
+  has passed it in any case, since a period is at most 128 ticks. Releases 1.1
+  and 1.2 apply the compare alone, whatever the timer's age.
 - Ring init. Every write of a ring context issues it. It writes the context,
   clears the ring's state word and stops its timer.
 
@@ -388,10 +391,15 @@ That pass-over always comes before the new deadline can pass, so release 1.1's
 design meets the bound there too, unchanged, and release 1.2 withdraws the
 exception (braintree-cqm plan, Sweep).
 
-The bound needs every stall and quiesce to last less than 2^15 ticks. A
-deadline that has passed by 2^15 ticks or more reads as not yet passed (Ops,
-Timer), so a timer that fell due during a longer stall or quiesce can fire up
-to 2^15 ticks late. This holds for release 1.1 and 1.2 alike.
+The bound holds for stalls and quiesce of any length, and for a slice slowed
+by a trickle of short stalls, and no timer fires before its deadline has
+passed. In releases 1.1 and 1.2 it needs every ring to be visited less than
+2^15 ticks after its deadline passed, which a stall or quiesce of 2^15 ticks
+less the walker's way to the ring, or a slow enough trickle of stalls, breaks.
+A deadline that has passed by 2^15 ticks or more reads there as not yet passed
+(Ops, Timer), so such a timer can fire up to 2^15 ticks late, or, after a stop
+of more than 2^16 ticks, at a time that depends on the stop's length modulo
+2^16.
 
 Entry format
 ------------

@@ -210,9 +210,9 @@ throughput targets hold for event streams with none of them due.
 Sweep
 -----
 
-``cqm_mod_sweep`` keeps the map of running timers and a 16-bit count of ticks
-(``now``). It walks the 256 rings in turn and probes every running ring, in
-flight or not:
+``cqm_mod_sweep`` keeps the map of running timers, their ages and a 16-bit
+count of ticks (``now``). It walks the 256 rings in turn and probes every
+running ring, in flight or not:
 
 - The probe reads the ring's state word through the bank read port in a cycle
   in which no op reads that bank. A probe that has found no free port for 16
@@ -228,13 +228,22 @@ flight or not:
   sweep holds at most one. The op's armed and deadline checks in S2 decide, so
   an early op changes nothing.
 - The walker stands still while the pipeline is stalled, and quiesce stops it.
+- Each running timer has an age of two bits (``running_map``, ``aged_map``),
+  which advances at every epoch of 2^13 ticks, walker or not. A timer two
+  epochs old is expired whatever its deadline reads, and a younger one is
+  judged by the 16-bit compare, which is exact for it. The walker reads the
+  age at its ring, and the pipe reads the running bit and the age at the ring
+  of the op in S2 (release 1.3; Release 1.3: timers through stops of any
+  length, The fix).
 
 The walker spends one cycle on a ring with no timer and at most three on a
 running one (probe, check and timer op), and a timer op reaches the interrupt
 queue about five cycles after it is taken. An event stream that reads the
 probed bank every cycle adds up to 16 cycles of waiting for each running ring.
-These give the timer bound of the interface specification (Timer bound),
-which holds for every ring while stalls and quiesce last less than 2^15 ticks.
+These give the timer bound of the interface specification (Timer bound). In
+release 1.3 it holds for stops of any length. Releases 1.1 and 1.2 have no
+ages, and there it holds while every ring is visited less than 2^15 ticks
+after its deadline.
 Release 1.1's specification also excepted the first expiry after a ring init
 that shortens the period. Release 1.1's RTL, which
 release 1.2 keeps, meets the bound there as well (Release 1.2: the timer bound
