@@ -45,6 +45,11 @@ ci-function: release-1-2-sources
 	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/cqm_slice_1_2
 	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/braintree_cqm_1_2
 	$(MAKE) recreate-sim recreate-sim-fault
+	$(MAKE) build/release_1_3/.sources
+	signoff run signoff/cqm_slice_1_3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/cqm_slice_1_3
+	signoff run signoff/braintree_cqm_1_3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/braintree_cqm_1_3
+	$(MAKE) -C $(RELEASE_1_3_DIR) -f $(CURDIR)/Makefile -j 4 age-sim age-sim-fault
+	$(MAKE) age-sim-released
 
 ci-flow: gpl-cqm_slice
 
@@ -80,6 +85,10 @@ signoff:
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	$(MAKE) hold-census || status=1; \
+	$(MAKE) release-1-3-layout || status=1; \
+	signoff run signoff/cqm_slice_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/braintree_cqm_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) release-1-3-checks || status=1; \
 	exit $$status
 
 # RELEASE 1.2
@@ -87,15 +96,39 @@ signoff:
 # with release 1.1's testbench patched as eco/ gives it, in a copy.
 RELEASE_1_2_DIR := build/release_1_2
 
-release-1-2-sources: $(wildcard tb/*) $(wildcard eco/*.patch)
+release-1-2-sources: $(wildcard tb/*) eco/testbench.patch
 	rm -rf $(RELEASE_1_2_DIR)/tb
 	mkdir -p $(RELEASE_1_2_DIR)
 	cp -r tb $(RELEASE_1_2_DIR)/tb
-	for patch in $(wildcard eco/*.patch); do \
-	  patch -d $(RELEASE_1_2_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
+	patch -d $(RELEASE_1_2_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench.patch
 
 .PHONY: release-1-2-sources
+
+# RELEASE 1.3
+# Release 1.3 changes the slice's RTL by eco/timer_age.patch and its
+# testbench by release 1.2's patch and eco/testbench_1_3.patch, each in a
+# copy, and brings the change into release 1.1's layouts by a functional ECO.
+RELEASE_1_3_DIR := build/release_1_3
+
+release-1-3-sources: $(wildcard rtl/* tb/*) eco/testbench.patch eco/testbench_1_3.patch eco/timer_age.patch
+	rm -rf $(RELEASE_1_3_DIR)/rtl $(RELEASE_1_3_DIR)/tb
+	mkdir -p $(RELEASE_1_3_DIR)
+	cp -r rtl tb $(RELEASE_1_3_DIR)/
+	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/timer_age.patch
+	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench.patch
+	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench_1_3.patch
+
+.PHONY: release-1-3-sources
+
+include tools/release_1_3.mk
+
+# The slice's [frozen] table lists what the ECO removed, from its record.
+FROZEN_EXCEPT := signoff/cqm_slice_1_3.frozen.toml
+
+frozen-except: scripts/frozen_except
+	scripts/frozen_except $(RELEASE_1_3_SLICE)/final/eco_changes.txt build/cqm_slice/final/cqm_slice.def $(FROZEN_EXCEPT)
+
+.PHONY: frozen-except
 
 # The top's bump feed points for sign-off IR follow its grid: the committed
 # file must be what the generator makes from the final layout.

@@ -1,0 +1,866 @@
+source flow/common.tcl
+set timing_corners {slow fast}
+set timing_modes {func shift}
+set ::clock_tree_built 1
+
+# The start is the signed-off database; the result goes to a build folder of
+# its own, laid out as the base flow's, so that the later scripts read it as
+# the final stage.
+set start_db $::env(START_DB)
+set patch_file $::env(ECO_PATCH)
+require_file $::env(START_CHAINS)
+set build_dir $::env(ECO_BUILD)
+set eco_dir $build_dir/final
+file mkdir $eco_dir
+require_file $start_db
+require_file $patch_file
+read_timing_views
+read_db $start_db
+read_constraints
+set_wire_layers
+source_layout_hook
+
+source flow/$level/eco_settings.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# PATCH
+
+set new_regs {}
+set dropped_regs {}
+set new_cells {}
+set pin_records {}
+set net_drivers [dict create]
+set clock_siblings [dict create]
+set channel [open $patch_file]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  switch -- [lindex $fields 0] {
+    reg     { lappend new_regs [lrange $fields 1 2] }
+    drop    { lappend dropped_regs [lindex $fields 1] }
+    cell    { lappend new_cells [lrange $fields 1 2] }
+    pin     { lappend pin_records [lrange $fields 1 3] }
+    net     { dict set net_drivers [lindex $fields 1] [lrange $fields 2 end] }
+    clock   { dict set clock_siblings [lindex $fields 1] [lindex $fields 2] }
+    scan    {}
+    out     { error "$patch_file: a changed output port ([lindex $fields 1]) is not handled" }
+    default { error "$patch_file: cannot parse '$line'" }
+  }
+}
+close $channel
+puts "patch: [llength $new_regs] new registers, [llength $new_cells] cells, [llength $pin_records] pins"
+
+# BEFORE
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+set cells_before [cell_state]
+set pins_before [net_pins]
+remove_fillers
+global_route -start_incremental
+
+# NEW REGISTERS
+
+# Each is the scan twin of the synthesized flop, on its sibling's clock leaf
+# and scan enable net, and starts at its sibling's place.
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The database escapes the brackets of bus names.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# The clock and scan enable nets are dont_touch; they take the new loads
+# and stay so.
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
+# A new flop takes the nearest leaf of its sibling's clock tree that has
+# fewer than eco_leaf_sinks sinks (flops and clock gates), so that no leaf's
+# slew or arrival moves far. The leaves of one tree share the clock net's name
+# after clknet_leaf_N_.
+set leaf_sinks [dict create]
+set leaf_place [dict create]
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
+    continue
+  }
+  set count 0
+  set sx 0
+  set sy 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      lassign [center [$iterm getInst]] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    dict set leaf_sinks [$net getName] $count
+    dict set leaf_place [$net getName] [list $root [expr {$sx / $count}] [expr {$sy / $count}]]
+  }
+}
+
+proc clock_leaf {flop sibling_net} {
+  global leaf_sinks leaf_place eco_leaf_sinks block
+  if {![regexp {^clknet_leaf_\d+_(.*)$} [$sibling_net getName] -> root]} {
+    return $sibling_net
+  }
+  lassign [center $flop] x y
+  set best ""
+  set best_distance 0
+  dict for {name place} $leaf_place {
+    lassign $place leaf_root lx ly
+    if {$leaf_root ne $root || [dict get $leaf_sinks $name] >= $eco_leaf_sinks} {
+      continue
+    }
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$sibling_net getName]'s tree has room for [$flop getName]"
+  }
+  dict incr leaf_sinks $best
+  return [$block findNet $best]
+}
+
+set created [dict create]
+foreach record $new_regs {
+  lassign $record name master_name
+  set twin [scan_twin $master_name]
+  if {$twin eq ""} {
+    error "new register $name ($master_name) has no scan twin"
+  }
+  set sibling [$block findInst [database_name [dict get $clock_siblings $name]]]
+  if {$sibling eq "NULL"} {
+    error "no sibling for $name"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $name]]
+  $inst setLocation {*}[$sibling getLocation]
+  $inst setPlacementStatus PLACED
+  connect_held [$inst findITerm CLK] [clock_leaf $inst [[$sibling findITerm CLK] getNet]]
+  connect_held [$inst findITerm SE] [[$sibling findITerm SE] getNet]
+  dict set created $name $inst
+}
+
+# NEW CELLS
+
+foreach record $new_cells {
+  lassign $record name master_name
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master eco_$name]
+  dict set created $name $inst
+}
+
+# NETS
+
+# A net of the new logic is the database's where an unchanged register, a
+# macro or a port drives it, or where the patch found equal logic there. A
+# port is taken behind its buffer.
+set net_count 0
+proc port_side_net {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  error "port $name has no buffer to take"
+}
+
+set tie_count 0
+proc tie_net {value} {
+  global block db tie_count
+  set master [$db findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+  set inst [odb::dbInst_create $block $master eco_tie_[incr tie_count]]
+  set net [odb::dbNet_create $block eco_tie_net_$tie_count]
+  [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+  return $net
+}
+
+proc lookup_inst {name} {
+  global block created
+  if {[dict exists $created $name]} {
+    return [dict get $created $name]
+  }
+  set inst [$block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "no instance $name"
+  }
+  return $inst
+}
+
+set nets [dict create]
+proc patch_net {name} {
+  global nets net_drivers block net_count
+  if {[dict exists $nets $name]} {
+    return [dict get $nets $name]
+  }
+  if {![dict exists $net_drivers $name]} {
+    error "the patch does not say what drives $name"
+  }
+  set driver [dict get $net_drivers $name]
+  switch -- [lindex $driver 0] {
+    cell {
+      set net [odb::dbNet_create $block eco_net_[incr net_count]]
+      [[lookup_inst [lindex $driver 1]] findITerm [lindex $driver 2]] connect $net
+    }
+    reg {
+      set iterm [[lookup_inst [lindex $driver 1]] findITerm [lindex $driver 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block eco_net_[incr net_count]]
+        $iterm connect $net
+      }
+    }
+    old {
+      set net [$block findNet [database_name [lindex $driver 1]]]
+      if {$net eq "NULL"} {
+        set net [$block findNet [lindex $driver 1]]
+      }
+      if {$net eq "NULL"} {
+        error "the database has no net [lindex $driver 1] for $name"
+      }
+    }
+    port    { set net [port_side_net [lindex $driver 1]] }
+    const   { set net [tie_net [lindex $driver 1]] }
+    default { error "unknown driver of $name: $driver" }
+  }
+  dict set nets $name $net
+  return $net
+}
+
+set released {}
+foreach record $pin_records {
+  lassign $record inst_name pin net_name
+  set iterm [[lookup_inst $inst_name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "no pin $inst_name/$pin"
+  }
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    $iterm disconnect
+    lappend released [$old getName]
+  }
+  $iterm connect [patch_net $net_name]
+}
+
+# DEAD GATES
+
+# Logic that only fed the replaced cones goes, with its buffers. The clock
+# tree and the scan enable tree are dont_touch and stay.
+set removed {}
+proc sweep_net {name} {
+  global removed block
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getBTermCount] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [[$iterm getInst] getName]
+  }
+  odb::dbNet_destroy $net
+  foreach inst_name $drivers {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master_name [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [is_flop $master_name] || [[$inst getMaster] isBlock] || [regexp {^ICG} $master_name]} {
+      continue
+    }
+    set live 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set live 1
+      } else {
+        lappend inputs [$other getName]
+      }
+    }
+    if {$live} {
+      continue
+    }
+    lappend removed $inst_name
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] {
+      sweep_net $input
+    }
+  }
+}
+
+foreach name [lsort -unique $released] {
+  sweep_net $name
+}
+puts "dead gates removed: [llength $removed]"
+
+# DROPPED FLOPS
+
+# A flop that the new RTL no longer has leaves its chain, whose next flop
+# takes its scan input, and its logic goes with the dead gates.
+set dropped_names {}
+foreach name $dropped_regs {
+  set inst [$block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "no flop $name to drop"
+  }
+  set link [[$inst findITerm SI] getNet]
+  set output [[$inst findITerm QN] getNet]
+  set follower ""
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm getInst] ne $inst} {
+      set follower $iterm
+    }
+  }
+  if {$follower eq ""} {
+    error "$name drives no scan input of its own"
+  }
+  $follower disconnect
+  $follower connect $link
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$iterm isInputSignal] && ![$net isDoNotTouch]} {
+      lappend inputs [$net getName]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      $iterm disconnect
+      $net setDoNotTouch 1
+    }
+  }
+  lappend dropped_names [$inst getName]
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach input [concat $inputs [list [$output getName]]] {
+    sweep_net $input
+  }
+}
+
+# SCAN
+
+# The start's chains come from its chain file. Each new flop goes into the
+# nearest chain that is shorter than the target, in front of a flop that is
+# not the first of its chain, and takes over whatever drove that flop's scan
+# input, a hold buffer included.
+set chains {}
+set channel [open $::env(START_CHAINS)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {[regexp {^chain (\d+) (\S+) (\S+) (\S+) (\d+)$} $line -> number scan_in scan_out shift_clock length]} {
+    lappend chains [list $scan_in $scan_out $shift_clock {}]
+  } elseif {[regexp {^  (\S+)$} $line -> name] && [llength $chains] > 0} {
+    if {$name in $dropped_names} {
+      continue
+    }
+    set chain [lindex $chains end]
+    lset chain 3 [concat [lindex $chain 3] [list $name]]
+    lset chains end $chain
+  } else {
+    error "$::env(START_CHAINS): cannot parse '$line'"
+  }
+}
+close $channel
+if {[llength $chains] != $scan_chains} {
+  error "[llength $chains] chains in $::env(START_CHAINS), not $scan_chains"
+}
+
+set total 0
+foreach chain $chains {
+  incr total [llength [lindex $chain 3]]
+}
+set new_flops [lmap record $new_regs {dict get $created [lindex $record 0]}]
+set target [expr {($total + [llength $new_flops] + $scan_chains - 1) / $scan_chains}]
+if {$target > $scan_chain_max} {
+  error "chains of $target flops exceed $scan_chain_max"
+}
+set room {}
+set anchors {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  set members [lindex $chains $c 3]
+  lappend room [expr {$target - [llength $members]}]
+  foreach name [lrange $members 1 end] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "chain member $name is not in the start"
+    }
+    lappend anchors [list $inst $c {*}[center $inst]]
+  }
+}
+
+set inserted [dict create]
+foreach flop $new_flops {
+  lassign [center $flop] x y
+  set best ""
+  set best_distance 0
+  foreach anchor $anchors {
+    lassign $anchor inst c ax ay
+    if {[lindex $room $c] <= 0} {
+      continue
+    }
+    set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $anchor
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no chain has room for [$flop getName]"
+  }
+  lassign $best follower c
+  lset room $c [expr {[lindex $room $c] - 1}]
+  set scan_input [$follower findITerm SI]
+  set link [$scan_input getNet]
+  set output [[$flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block eco_net_[incr net_count]]
+    [$flop findITerm QN] connect $output
+  }
+  $scan_input disconnect
+  $scan_input connect $output
+  [$flop findITerm SI] connect $link
+  dict lappend inserted [$follower getName] [$flop getName]
+}
+
+# The new chain file, in the start's order with each new flop in front of
+# its follower; a later flop for the same follower goes nearer to it.
+set chain_file $build_dir/gpl/$level.chains
+file mkdir [file dirname $chain_file]
+set channel [open $chain_file w]
+puts $channel "# Scan chains of $level after the functional ECO, written by flow/functional_eco.tcl."
+puts $channel "# chain NUMBER SCAN_IN SCAN_OUT SHIFT_CLOCK LENGTH, then its cells from scan_in on."
+puts $channel "# Every cell inverts: SI is captured and QN drives the next SI."
+set lengths {}
+for {set c 0} {$c < $scan_chains} {incr c} {
+  lassign [lindex $chains $c] scan_in scan_out shift_clock members
+  set order {}
+  foreach name $members {
+    if {[dict exists $inserted $name]} {
+      lappend order {*}[dict get $inserted $name]
+    }
+    lappend order $name
+  }
+  lappend lengths [llength $order]
+  puts $channel "chain $c $scan_in $scan_out $shift_clock [llength $order]"
+  foreach name $order {
+    puts $channel "  $name"
+  }
+}
+close $channel
+puts "scan chains: $lengths"
+if {[tcl::mathfunc::max {*}$lengths] > $scan_chain_max || [tcl::mathfunc::min {*}$lengths] < $scan_chain_min} {
+  error "chain lengths $lengths outside $scan_chain_min to $scan_chain_max"
+}
+
+# PLACEMENT
+
+# New cells start at the mean of the start cells they connect to, then a
+# global placement moves them alone, with every start cell fixed, into the
+# free space beside their fanin and fanout, and the legalizer puts them on
+# free sites with the start cells locked.
+proc mean_place {inst only_start {fanout_limit 40}} {
+  global cells_before
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getITermCount] > $fanout_limit} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [$neighbour getPlacementStatus] ni {PLACED LOCKED FIRM FIXED}} {
+        continue
+      }
+      if {$only_start && ![dict exists $cells_before [$neighbour getName]]} {
+        continue
+      }
+      lassign [center $neighbour] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      incr count
+    }
+  }
+  if {$count > 0} {
+    $inst setLocation [expr {int($sx / $count)}] [expr {int($sy / $count)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+dict for {name inst} $created {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    mean_place $inst 1
+  }
+}
+set new_reg_names [lmap record $new_regs {lindex $record 0}]
+for {set round 0} {$round < 4} {incr round} {
+  dict for {name inst} $created {
+    if {$name ni $new_reg_names} {
+      mean_place $inst 0
+    }
+  }
+}
+dict for {name inst} $created {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    mean_place $inst 0 100000
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    error "new cell $name has no place"
+  }
+}
+
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set_placement_padding -instances [lmap inst [dict values $created] {$inst getName}] \
+  -left $eco_padding -right $eco_padding
+global_placement -incremental -routability_driven -density $eco_place_density
+detailed_placement
+
+# REPAIR
+
+# Synthesis leaves high fanout to the layout, so the new nets get their
+# buffers here and the new paths their repair, with every start cell
+# dont_touch: only new cells are sized, and only new nets and the nets that
+# start cells drive into the new logic are buffered.
+set touchable {}
+foreach inst $held {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend touchable $inst
+  }
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+foreach inst $touchable {
+  $inst setDoNotTouch 0
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+save_stage eco_place
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
+  global_route -end_incremental
+  estimate_parasitics -placement
+  report_worst_slack -max
+  report_worst_slack -min
+  exit
+}
+
+# ROUTING
+
+# Only the nets whose pins changed or moved lose their wires, once before
+# the first route and again after each repair round.
+proc destroy_changed_wires {} {
+  global block cells_before pins_before rerouted
+  set cells_now [cell_state]
+  set pins_now [net_pins]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_now $name]}]
+    if {!$changed} {
+      foreach pin [dict get $pins_now $name] {
+        set inst_name [lindex $pin 0]
+        if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [dict get $cells_now $inst_name]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted $name 1
+      incr count
+    }
+  }
+  set pins_before $pins_now
+  set cells_before $cells_now
+  puts "nets routed again: $count"
+}
+
+proc route_and_check {round} {
+  global eco_dir level route_thread_count thread_count
+  global_route -end_incremental
+  set_thread_count $route_thread_count
+  detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1
+  set_thread_count $thread_count
+  utl::teeStringBegin
+  detailed_route -check_only -output_drc $eco_dir/check_drc_$round.rpt
+  set messages [utl::teeStringEnd]
+  if {![regexp {Number of violations = (\d+)} $messages -> violations]} {
+    error "the router's check gave no count"
+  }
+  puts "router violations after round $round: $violations"
+  return $violations
+}
+
+proc require_clean {round violations} {
+  global eco_dir level
+  if {$violations > 0} {
+    write_db $eco_dir/${level}_violations.odb
+    error "$violations router violations, listed in $eco_dir/check_drc_$round.rpt"
+  }
+  if {[check_antennas -report_file $eco_dir/antenna_$round.rpt] > 0} {
+    write_db $eco_dir/${level}_antenna.odb
+    error "antenna violations after round $round of the ECO's route"
+  }
+}
+
+# The router's markers, binned, give the windows where it could not fit the
+# new wires among the old ones. Every signal net whose wires cross such a
+# window loses them, so that the router can lay the window out again; the
+# clock tree, the scan enable tree and the supplies keep theirs.
+proc free_windows {report} {
+  global block dbu eco_window_bin eco_window_margin rerouted
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set bins [dict create]
+  foreach {match x y} [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\)} $text] {
+    dict set bins [expr {int($x / $eco_window_bin)}],[expr {int($y / $eco_window_bin)}] 1
+  }
+  set boxes {}
+  foreach bin [dict keys $bins] {
+    lassign [split $bin ,] column row
+    lappend boxes [list [expr {int(($column * $eco_window_bin - $eco_window_margin) * $dbu)}] \
+      [expr {int(($row * $eco_window_bin - $eco_window_margin) * $dbu)}] \
+      [expr {int((($column + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}] \
+      [expr {int((($row + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}]]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        set clock 1
+        break
+      }
+    }
+    if {$clock} {
+      continue
+    }
+    set box [$wire getBBox]
+    foreach window $boxes {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        odb::dbWire_destroy $wire
+        dict set rerouted [$net getName] 1
+        incr count
+        break
+      }
+    }
+  }
+  puts "windows freed: [llength $boxes] bins of $eco_window_bin um, nets routed again there: $count"
+}
+
+# The start cells' names and places, for the record and the wires.
+proc route_with_windows {name} {
+  global eco_dir eco_window_rounds
+  set violations [route_and_check $name]
+  set report $eco_dir/check_drc_$name.rpt
+  for {set round 1} {$violations > 0 && $round <= $eco_window_rounds} {incr round} {
+    global_route -start_incremental
+    free_windows $report
+    set violations [route_and_check ${name}_window_$round]
+    set report $eco_dir/check_drc_${name}_window_$round.rpt
+  }
+  require_clean $name $violations
+}
+
+set start_cells $cells_before
+set rerouted [dict create]
+destroy_changed_wires
+route_with_windows route
+
+# TIMING ON EXTRACTED WIRES
+
+# Slew and load are counted with scan_en free, as sign-off counts them.
+proc violations {} {
+  unset_case_analysis [get_ports scan_en]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return [list setup [sta::worst_slack -max] hold [sta::worst_slack -min] slew $slew capacitance $capacitance]
+}
+
+proc extract_here {} {
+  global kit eco_dir level
+  extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+  write_spef $eco_dir/$level.spef
+  read_spef $eco_dir/$level.spef
+}
+
+# A round repairs only new cells and the nets into them, as before routing.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_here
+  set found [violations]
+  puts "after route, round $round: $found"
+  dict with found {
+    set failing [expr {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $slew > 0 || $capacitance > 0}]
+  }
+  if {!$failing} {
+    break
+  }
+  global_route -start_incremental
+  set touchable {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend touchable $inst
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend locked $inst
+      }
+    }
+  }
+  repair_scan_enable_slew "" $eco_slew_margin
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_hold $eco_hold_margin
+  foreach inst $touchable {
+    $inst setDoNotTouch 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  destroy_changed_wires
+  route_with_windows repair_$round
+}
+
+# CHECKS
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_macros $macro_halo
+check_scan_enable_tree
+set bare [bare_ports]
+if {[llength $bare] > 0} {
+  error "ports without a buffer: [lmap bterm $bare {$bterm getName}]"
+}
+
+# RECORD
+
+set final_cells [cell_state]
+set added {}
+set removed_cells {}
+set moved {}
+dict for {name state} $final_cells {
+  if {![dict exists $start_cells $name]} {
+    lappend added $name
+  } elseif {[dict get $start_cells $name] ne $state} {
+    lappend moved $name
+  }
+}
+dict for {name state} $start_cells {
+  if {![dict exists $final_cells $name]} {
+    lappend removed_cells $name
+  }
+}
+set channel [open $eco_dir/eco_changes.txt w]
+puts $channel "# cells added [llength $added], removed [llength $removed_cells], moved or resized [llength $moved], nets routed again [dict size $rerouted]"
+foreach name [lsort $added] {
+  puts $channel "added $name"
+}
+foreach name [lsort $removed_cells] {
+  puts $channel "removed $name"
+}
+foreach name [lsort $moved] {
+  puts $channel "changed $name"
+}
+foreach name [lsort [dict keys $rerouted]] {
+  puts $channel "rerouted $name"
+}
+close $channel
+puts "cells added [llength $added], removed [llength $removed_cells], moved or resized [llength $moved], nets routed again [dict size $rerouted]"
+
+# FINAL DATABASE
+
+save_stage final
+write_verilog $eco_dir/$level.v
+write_verilog -remove_cells $filler_cells $eco_dir/${level}_logic.v
+extract_here
+puts "final: [violations]"
+report_timing_summary $eco_dir
+report_vt_share
