@@ -151,10 +151,14 @@ Synthesis of the patched slice (make build/release_1_3/build/cqm_slice/synth/cqm
 
 The change adds 256 flops (``aged_map``) and removes one (``s2_running``).
 The ECO copies the fan-in cones of the 316 registers and two SRAM inputs whose
-next state differs, 3,294 cells, and sweeps the dead gates of the old cones.
-Where the new logic is proven equal to a net that the database still has, the
-database's net is taken instead of a copy (502 nets), unless that net would
-take more than 16 new loads, such as the root of a reset tree.
+next state differs, 3,613 cells, and sweeps 1,265 dead gates of the old
+cones. Where the new logic is proven equal to a net of release 1.1's netlist
+whose cone the database still holds gate for gate, the database's net is
+taken instead of a copy (386 nets), unless it would take more than 16 new
+loads, such as the root of a reset tree. 3,530 more nets are proven equal but
+not taken, because layout rebuilt or rebuffered their cones under the old
+names: a first version that trusted the names alone gave 141 registers the
+wrong next state, which the sign-off's equivalence check found.
 
 Test
 ----
@@ -210,8 +214,8 @@ slice database (``build/cqm_slice/final``) in one scripted stage
    structure differs is judged by its function: by all values of its inputs
    where it has 20 or fewer, otherwise by a SAT miter of the two whole cones.
    Only the cones that differ in function are copied. Where a net of the new
-   cone is proven equal to a net that the database still has, the database's
-   net is taken.
+   cone is proven equal to a net of the old netlist whose cone the database
+   still holds, gate for gate by function, the database's net is taken.
 #. The copied cells and the new flops (scan twins of the synthesized ones)
    are created, each new flop on its neighbour's clock leaf and scan enable
    net. The changed registers' data pins move to the new cones, and the gates
@@ -238,3 +242,43 @@ slice database (``build/cqm_slice/final``) in one scripted stage
 The slice's views and GDS are then written from the ECO's database, and the
 top's GDS is merged again with them (``make release-1-3-layout``). The top's
 own database, DEF and cells are release 1.1's.
+
+Sign-off
+--------
+
+``signoff/cqm_slice_1_3.toml`` includes the slice's locked limits, takes the
+patched RTL and testbench and the ECO's layout, and has a ``[frozen]`` table
+on release 1.1's final slice DEF that keeps the pins, the pin order, the
+outline, the placement and the clock tree. Its ``except`` list, written from
+the ECO's record, holds the 1,265 removed cells and the 256 new flops, which
+are new sinks of the clock tree. Its goals bound the cells added (at most
+4,800: 3,613 copied, 256 flops and up to a quarter of the copied cells in
+repair) and the nets routed again (at most 11,000: the 5,270 whose pins
+changed and those of the router's crowded windows).
+``signoff/braintree_cqm_1_3.toml`` takes the new slice views and GDS on the
+top's own release 1.1 DEF. It has no ``[frozen]`` table, because with its
+layout unchanged the start would be its final DEF itself.
+
+The last ECO (runs/release_1_3.rst) passes equivalence with the resynthesized
+RTL, the RTL proof, the frozen check, routing, DRC, LVS, power, IR, the bench,
+coverage and the gate simulations. It fails three checks, so release 1.3 is
+not signed off:
+
+- clocks: the leaves of the sweep's clock tree drive up to 24 flops and have
+  room for 174 more at 27, fewer than the 256 new ones. Taking leaves that
+  feed clock gates as well put new flops on leaves that arrive up to 93 ps
+  before the mean and gave 152 clock pins up to 160 ps of slew.
+- slack: hold at FF misses by up to 2.6 ps on port paths into the doorbell
+  buffer, whose wires the window routing moved. The ECO's own timer, with
+  the flow's constraints, read +5.1 ps on them.
+- flat timing across both levels (the project's own check) misses by 39.4 ps
+  on a chain's last flop, whose output now also feeds the new logic, to
+  ``scan_out`` in the functional mode, and by 8.1 ps on a path from one slice
+  through the top into another. The top was built against release 1.1's
+  slice views, so the top's own sign-off would see the same.
+
+The next attempt should give the new flops leaf buffers of their own on the
+sweep's tree (the ``[frozen]`` clock tree check then lists them), take its hold
+margin from sign-off's reading of the port paths, keep the nets of the
+slice's ports out of the window routing, and hold every port's timing to
+release 1.1's views, so that the top needs no repair.

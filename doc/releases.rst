@@ -206,3 +206,11 @@ Changes against release 1.1:
    * - RTL, constraints, flow, layouts, views
      - none
 
+
+Release 1.3, under way
+======================
+
+Release 1.3, the timer bound for stalls and quiesce of any length, is not a
+release yet: its slice ECO fails three sign-off checks and its top has not
+been signed off. The runs so far are in the run record Release 1.3, and no
+commit is listed above until a clean-checkout run signs both levels off.

@@ -78,3 +78,103 @@ Each attempt ran the whole ECO stage from release 1.1's database.
        tree's slew is repaired with the rest
      - clean route after three repair rounds; setup +9.5 ps and hold +4.4 ps
        in the ECO's own extraction, no slew or load miss
+   * - 6
+     - each new flop on the nearest leaf of its sibling's tree with fewer
+       than 27 sinks, counting clock gates, since the flop leaves alone lack
+       room for 256 more at 27
+     - clean route after three repair rounds; setup +7.4 ps and hold +5.1 ps
+       in the ECO's own extraction. Sign-off below.
+
+Sign-off of the last ECO
+========================
+
+One whole ``signoff run signoff/cqm_slice_1_3.toml --record`` on the ECO of
+attempt 6, with the configuration of the commit that adds this record. The
+top's configuration was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, gatesim, size, structure, equiv, rtl,
+       crossings, frozen, placement, macros, grid, routing, lvs, drc,
+       parasitics, corners, electrical, sdc, constrained, exceptions, power,
+       ir
+     - pass
+   * - clocks
+     - fail: slew up to 159.7 ps at TT on 152 new flops' clock pins (at most
+       60); port skew up to 92.8 ps at SS on 110 port registers (at most 50)
+   * - slack
+     - fail: hold at FF -2.0 ps (func) and -2.6 ps (shift), ``db_cons[13]``
+       to ``u_db_buffer.entry_q[1][21]``, 6 and 9 endpoints; setup passes
+   * - frozen
+     - pass: placement with 1,265 removed cells listed, clock tree with the
+       256 new flops and the dropped ``s2_running`` listed; pins, pin order
+       and outline unchanged
+   * - mutants
+     - fail: 25 of 30 caught (at least 26); in control 17 of 20
+   * - goals
+     - pass: cells added 4,712 (at most 4,800), removed 1,265, resized 10
+       (scan enable buffers), moved 0; nets routed again 10,330 (at most
+       11,000)
+
+Setup at SS is +11.2 ps and power 34.57 mW (33.48 in release 1.1), from the
+run's figures. The figures were not written to ``runs/signoff.csv``, because
+the run did not pass.
+
+From the sign-off report::
+
+    FAIL  slack        34 of 36 items passed, 167 s
+            fail hold/func/FF: -0.002006 ns (at least 0), db_cons[13] to u_db_buffer.entry_q[1][21]$_DFFE_PP_/D; 6 of 12315 endpoints miss
+    PASS  frozen       6 of 6 items passed, 194 s
+    PASS  equiv        6 of 6 items passed, 202 s
+    FAIL  clocks       5 of 10 items passed, 544 s
+            fail slew/func/TT: 159.72 ps (at most 60), u_mod_sweep.aged_map[70]$_SDFFE_PP0P_/CLK; 152 of 6033 pins over
+
+The run of attempt 5's ECO, which hung each new flop on its sibling's own
+leaf, failed the same clock items (137.4 ps of slew, 54.8 ps of port skew),
+and its mutants caught 25 of 30 (at least 26 are needed). Four of the
+survivors lie in the age logic, which the top-level bench never ages over an
+epoch, so the 1.3 configuration adds the ``long_stop``, ``trickle`` and
+``epoch_edge`` runs to the slice's own bench for mutants and coverage. With
+them the score stayed at 25 of 30, and three mutants of the epoch (inverted,
+stuck at 0 for the ages, and the ageing term stuck at 1) survive in control
+too, although ``long_stop`` fails on a planted fault of the same kind in our
+own simulator. The sign-off's logs show ``long_stop`` passing in its own
+simulator; why it does not catch these mutants there is not yet understood,
+and is open.
+
+The project's checks on the ECO's netlists
+==========================================
+
+``make release-1-3-checks`` on the same ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``long_stop``, ``trickle``, ``epoch_edge`` on the patched RTL
+     - pass: latest 273 of 277, 99 of 281 and 77 of 281 counted cycles
+   * - the same on the ECO's slice netlist
+     - pass, with the same figures
+   * - the same with the planted fault, and on release 1.1's RTL
+     - each fails, with no timer interrupt within the bound
+   * - four-state reset simulation, RTL and netlists
+     - pass: 8 control outputs known through 2,657 core cycles
+   * - BIST of the 15 SRAMs on the netlists
+     - pass
+   * - scan shift through every chain
+     - pass: slice 19 chains of 309 to 318 flops; block 107 chains of 307 to
+       318
+   * - flat timing across both levels
+     - fail: functional setup at SS -39.4 ps (23 endpoints, from
+       ``u_slice2/u_mod_sweep.running_map[241]`` to ``scan_out[78]``) and
+       -8.1 ps top to slice; hold at FF +1.9 ps
+   * - shift IR, SLVT share, IR added
+     - not run: ``make`` stopped at the flat timing's failure
+
+Not run for release 1.3: the top's sign-off, the clean-checkout ``make
+signoff``, ``signoff run --release``, ``make handoff`` and ``make check-pins``
+on the ECO's databases.

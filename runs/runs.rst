@@ -311,3 +311,13 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 46,447 (cells 6,676, SRAMs and slices 39,771, sign-off)
      - `release_1_2.rst`
+   * - signoff run on the ECO of a working tree after commit 4fe718c (release 1.3, not released)
+     - ``cqm_slice_1_3``
+     - functional ECO of release 1.1's final slice; SIGNOFF FAIL (clocks, slack, mutants); equiv, rtl and frozen pass
+     - +11.2 (sign-off)
+     - 0
+     - -2.6 ps at FF on 9 port endpoints
+     - 0
+     - 0 (sign-off DRC)
+     - 3,709.6 (cells, sign-off)
+     - `release_1_3.rst`

@@ -11,7 +11,23 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: release 1.2, signed off at both levels.** Release 1.2 has release
+**Status: release 1.2, signed off at both levels; release 1.3 under way,
+not signed off.** Release 1.3 removes the timer bound's limit on the length of
+a stall or quiesce (DR-31) by a two-bit age for each timer, in a patched copy
+of the frozen RTL, brought into release 1.1's signed-off slice by a scripted
+functional ECO ([doc/release_1_3.rst](doc/release_1_3.rst),
+[runs/release_1_3.rst](runs/release_1_3.rst)). The RTL change, its two
+reviews, the directed stop runs (which fail on release 1.1's RTL and pass on
+the patched RTL and the ECO's netlist), the ECO stage and both levels' 1.3
+sign-off configurations are in; the ECO's slice passes equivalence with the
+resynthesized RTL, the RTL proof and the `[frozen]` check against release
+1.1's database, but its sign-off still fails on the new flops' clock slew and
+port skew and on 2.6 ps of hold at FF, and the top has not been signed off
+against the new slice (open, below). Those figures come from runs on a
+working tree at commit 4fe718c plus the records after it, not from a
+clean-checkout release run.
+
+Release 1.2 has release
 1.1's RTL, netlists and layouts, and withdraws the timer bound's exception for
 a ring re-created with a shorter period: release 1.1's RTL was found to meet
 the bound there, by a cycle-by-cycle analysis, an independent review and a
@@ -122,18 +138,36 @@ Closed:
   that keeps the old timer.
 
 Open, and known weaknesses:
-- The timer bound needs every stall and quiesce to last less than 2^15
-  ticks (33 ms at the reset value of `TIMER_TICK`): a deadline passed by
-  that much reads as not yet passed, so its interrupt can come up to 2^15
-  ticks late (DR-31). This is in release 1.1's RTL too. Removing it needs an
-  RTL change, such as stopping `now` while the slice is stalled or
-  quiesced, which release 1.2, with no ECO, does not make.
+- Release 1.3 is not signed off. In releases 1.1 and 1.2 the timer bound
+  needs every ring to be visited less than 2^15 ticks after its deadline
+  passed, which a stall or quiesce of about 2^15 ticks (33 ms at the reset
+  value of `TIMER_TICK`) or a slow trickle of stalls breaks (DR-31, DR-36).
+  Release 1.3's RTL removes that limit and its ECO'd slice is proven equal to
+  it, but the whole sign-off of `cqm_slice_1_3` fails on three items, and
+  `braintree_cqm_1_3` has not been run:
+  - clocks: the new flops hang on existing leaves of the sweep's clock tree,
+    which have room for only 174 more flops at their cluster size; with
+    leaves that feed clock gates taken too, 152 clock pins see up to 160 ps
+    of slew at TT (limit 60) and 110 port registers arrive up to 93 ps from
+    the mean (limit 50);
+  - slack: hold at FF misses by up to 2.6 ps on 9 port paths
+    (`db_cons[13]` into the doorbell buffer), whose wires the ECO's window
+    routing moved; the ECO's own timer read +5.1 ps;
+  - flat timing across the levels misses by 39.4 ps on a scan chain's last
+    flop (`running_map[241]` to `scan_out`, in the functional mode) and by
+    8.1 ps on a slice-to-slice path through the top, because the slice's
+    ports are slower than in release 1.1's views, which the top was built
+    against.
+  The next attempt plans its own leaf buffers for the new flops, a hold
+  margin taken from sign-off's reading of the port paths, and port budgets
+  held to release 1.1's views ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- The clean-checkout `make signoff` of release 1.3, its release runs, its
+  hand-off and `make check-pins` against release 1.1's hand-off LEF have not
+  been run.
 - The `recreate` run could not be seen failing on release 1.1's RTL, which
   meets the bound in that case; it fails only on its planted fault. The
   reviewer's case of timers started after a deadline's tick (DR-30) ran only
   in a scratch copy of the testbench.
-- The walker's comment in `cqm_mod_sweep` still states release 1.1's
-  exception, because the RTL is frozen at release 1.1.
 - Power, IR and every timing figure through an SRAM are estimates: the kit's
   SRAMs have typical-only views and no power model, so their power is the
   specification's estimate at an access every cycle.
@@ -170,20 +204,29 @@ The test command, which CI runs:
 
 It runs the sign-off command's function checks on both levels (lock, design,
 bench, coverage and mutants), the lock, design and bench checks of the release
-1.2 configurations, the `recreate` run and its planted fault, the slice's flow
+1.2 and 1.3 configurations, the `recreate` run and its planted fault, release
+1.3's stop runs on its patched RTL, on a planted fault and on release 1.1's
+RTL (which must fail), the slice's flow
 through global placement with chain stitching, the equivalence proof of that
 netlist against the RTL, the early constraint checks of both levels and the
 floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
-sign-off run beside it. The later commits change only documents, records, the
-Murphi models and their make include, and it passed again from a clean clone
-of the last of them, with nothing beside it.
+sign-off run beside it. Its function part (`make ci-function`) passed in 15.5
+minutes from a clean clone of commit 4fe718c, with the sign-off command on 6
+jobs and the slice's ECO running beside it; the whole of `make test` was not
+timed there.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first), then on the release 1.2 configurations, which take the same
 layouts with the testbench patched by `eco/testbench.patch` in a copy
 (`make release-1-2-sources`), and then the project's own scripts on the final
-netlists; `make signoff SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. A
+netlists. It then builds release 1.3 in its own copy of the project
+(`build/release_1_3`, with the patched `rtl/` and `tb/`): the slice's ECO on
+release 1.1's database, its views and GDS, the top's GDS, the sign-off of
+both 1.3 configurations and the project's scripts on the ECO's netlists
+(`make release-1-3-layout`, `make release-1-3-checks`); tools/README.rst
+names the tools of each step. `make signoff SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. A
 stage is redone when the content of its inputs changes, not their dates. From
 a clean checkout of commit 6e1b8af it took 2 hours on this machine, with a CI
 run beside it for the first 14 minutes.
