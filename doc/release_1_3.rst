@@ -261,8 +261,8 @@ layout unchanged the start would be its final DEF itself.
 
 The last ECO (runs/release_1_3.rst) passes equivalence with the resynthesized
 RTL, the RTL proof, the frozen check, routing, DRC, LVS, power, IR, the bench,
-coverage and the gate simulations. It fails three checks, so release 1.3 is
-not signed off:
+coverage and the gate simulations. It fails three of the sign-off's checks
+and one of the project's own, so release 1.3 is not signed off:
 
 - clocks: the leaves of the sweep's clock tree drive up to 24 flops and have
   room for 174 more at 27, fewer than the 256 new ones. Taking leaves that
@@ -276,9 +276,13 @@ not signed off:
   ``scan_out`` in the functional mode, and by 8.1 ps on a path from one slice
   through the top into another. The top was built against release 1.1's
   slice views, so the top's own sign-off would see the same.
+- mutants: 25 of 30 caught, where 26 are needed. The age logic is one cell
+  a ring in the netlist, so a mutant spoils a single ring, and the stop runs
+  start timers on a handful of rings.
 
 The next attempt should give the new flops leaf buffers of their own on the
 sweep's tree (the ``[frozen]`` clock tree check then lists them), take its hold
 margin from sign-off's reading of the port paths, keep the nets of the
 slice's ports out of the window routing, and hold every port's timing to
-release 1.1's views, so that the top needs no repair.
+release 1.1's views, so that the top needs no repair, and the stop runs
+should start a timer on every ring before a long stop.

@@ -141,9 +141,14 @@ epoch, so the 1.3 configuration adds the ``long_stop``, ``trickle`` and
 them the score stayed at 25 of 30, and three mutants of the epoch (inverted,
 stuck at 0 for the ages, and the ageing term stuck at 1) survive in control
 too, although ``long_stop`` fails on a planted fault of the same kind in our
-own simulator. The sign-off's logs show ``long_stop`` passing in its own
-simulator; why it does not catch these mutants there is not yet understood,
-and is open.
+own simulator. Run by hand in the sign-off's own build of the slice
+testbench, ``long_stop`` passes with each of those three mutants. Each
+mutant changes one cell of the synthesized netlist, and the age logic is
+synthesized as one cell for each of the 256 rings, so a mutant spoils the age
+of a single ring, while ``long_stop``, ``trickle`` and ``epoch_edge`` start
+timers on a handful of rings only. The runs need trials that start a timer
+on every ring before a long stop; until then these mutants survive, and the
+slice's score misses by one.
 
 The project's checks on the ECO's netlists
 ==========================================

@@ -22,7 +22,7 @@ the patched RTL and the ECO's netlist), the ECO stage and both levels' 1.3
 sign-off configurations are in; the ECO's slice passes equivalence with the
 resynthesized RTL, the RTL proof and the `[frozen]` check against release
 1.1's database, but its sign-off still fails on the new flops' clock slew and
-port skew and on 2.6 ps of hold at FF, and the top has not been signed off
+port skew, on 2.6 ps of hold at FF and on one mutant, and the top has not been signed off
 against the new slice (open, below). Those figures come from runs on a
 working tree at commit 4fe718c plus the records after it, not from a
 clean-checkout release run.
@@ -158,9 +158,12 @@ Open, and known weaknesses:
     8.1 ps on a slice-to-slice path through the top, because the slice's
     ports are slower than in release 1.1's views, which the top was built
     against.
+  - mutants: 25 of 30 caught, one short, because the stop runs start timers
+    on a handful of rings and a mutant spoils the age logic of one ring.
   The next attempt plans its own leaf buffers for the new flops, a hold
-  margin taken from sign-off's reading of the port paths, and port budgets
-  held to release 1.1's views ([runs/release_1_3.rst](runs/release_1_3.rst)).
+  margin taken from sign-off's reading of the port paths, port budgets held
+  to release 1.1's views, and stop trials on every ring
+  ([runs/release_1_3.rst](runs/release_1_3.rst)).
 - The clean-checkout `make signoff` of release 1.3, its release runs, its
   hand-off and `make check-pins` against release 1.1's hand-off LEF have not
   been run.
