@@ -180,6 +180,19 @@ The project's checks on the ECO's netlists
    * - shift IR, SLVT share, IR added
      - not run: ``make`` stopped at the flat timing's failure
 
+Room on the clock tree
+======================
+
+Read off release 1.1's final slice database: the sweep's ungated tree has 48
+leaves, 41 of which drive flops alone and 7 of which also drive clock gates.
+The flop leaves have room for 156 more flops at 27 sinks, 197 at 28, 238 at
+29, 279 at 30 and 361 at 32. The 256 new flops therefore fit on existing
+flop leaves only at 30 sinks or more, which uses nearly every leaf, near the
+sweep or not, and whose slew has not been judged; the last ECO took the clock
+gates' leaves too, which arrive earlier, and missed on port skew. New leaf
+buffers beside the existing ones, at the same depth of the tree, are the
+other way, and would be listed in the ``[frozen]`` clock tree exceptions.
+
 Not run for release 1.3: the top's sign-off, the clean-checkout ``make
 signoff``, ``signoff run --release``, ``make handoff`` and ``make check-pins``
 on the ECO's databases.
