@@ -214,10 +214,10 @@ through global placement with chain stitching, the equivalence proof of that
 netlist against the RTL, the early constraint checks of both levels and the
 floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
-sign-off run beside it. Its function part (`make ci-function`) passed in 15.5
-minutes from a clean clone of commit 4fe718c, with the sign-off command on 6
-jobs and the slice's ECO running beside it; the whole of `make test` was not
-timed there.
+sign-off run beside it. With release 1.3's checks added, `.ci/run` passed in
+15.2 minutes from a clean clone of commit 287f912, with an empty home folder
+and nothing beside it; the commits after it change only records and
+documents.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first), then on the release 1.2 configurations, which take the same
