@@ -193,6 +193,17 @@ gates' leaves too, which arrive earlier, and missed on port skew. New leaf
 buffers beside the existing ones, at the same depth of the tree, are the
 other way, and would be listed in the ``[frozen]`` clock tree exceptions.
 
+An experiment after the records above, in a scratch build and not in the
+committed flow, tried the first way: flop leaves only, up to 30 sinks, and a
+hold margin of 10 ps in the ECO's repair. ``signoff run --only
+clocks,slack`` on its layout passed slack (all 36 items, hold included) and
+failed clocks harder: the nearest leaves filled first, so the rest of the new
+flops went to leaves up to the far side of the sweep, whose long clock wires
+gave 200 ps of slew on 116 clock pins and 68 ps of port skew. Existing leaves
+cannot take the new flops within the limits, so the next attempt should give
+them new leaf buffers at the depth of the sweep's leaves, and keep the hold
+margin of 10 ps.
+
 Not run for release 1.3: the top's sign-off, the clean-checkout ``make
 signoff``, ``signoff run --release``, ``make handoff`` and ``make check-pins``
 on the ECO's databases.

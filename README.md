@@ -160,8 +160,10 @@ Open, and known weaknesses:
     against.
   - mutants: 25 of 30 caught, one short, because the stop runs start timers
     on a handful of rings and a mutant spoils the age logic of one ring.
-  The next attempt plans its own leaf buffers for the new flops, a hold
-  margin taken from sign-off's reading of the port paths, port budgets held
+  The next attempt plans its own leaf buffers for the new flops (an
+  experiment with existing flop leaves at up to 30 sinks and a hold margin of
+  10 ps passed slack but reached 200 ps of clock slew), a hold margin of
+  10 ps, port budgets held
   to release 1.1's views, and stop trials on every ring
   ([runs/release_1_3.rst](runs/release_1_3.rst)).
 - The clean-checkout `make signoff` of release 1.3, its release runs, its
