@@ -351,7 +351,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      clear_model(1);
      step();
      check_reset_outputs();
-@@ -1013,6 +1143,409 @@
+@@ -1013,6 +1143,496 @@
      check_counters();
    endtask
  
@@ -517,14 +517,91 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +             rings_before.size() + rings_after.size(), spare_latency, spare_bound);
 +  endtask
 +
++  // Every ring at once. Each ring's age is its own logic, so a fault in one ring's age shows only
++  // where that ring has a timer across a long stop. Here all 256 rings start a timer of 128 ticks,
++  // just before an epoch, with a tick every 16 cycles so that none falls due before the quiesce;
++  // the walker passes every ring in the 64 ticks before it, and the quiesce then lasts over 2^15
++  // ticks, a tick every cycle. The events go to the rings in an order that each trial turns.
++  // A ring whose overdue timer meets an event after the stop: the interrupt comes from the event's
++  // own op, which counts the entry into it (count 0), or from the walker's op before the event
++  // (count 1, as the model holds). Every other field must match.
++  task automatic check_state_late_event(int ring);
++    logic [63:0] value;
++    logic [63:0] expected;
++    cfg_access(0, SPACE_STATE, 8'(ring), '0, value);
++    expected = state_word(ring);
++    if (value !== expected && value !== {expected[63:40], 8'd0, expected[31:0]})
++      fail($sformatf("state of ring %0d reads 0x%016h, expected 0x%016h or a count of 0", ring, value, expected));
++  endtask
++
++  task automatic long_stop_every_ring(int length, int trial);
++    logic [15:0] count;
++    longint      waited;
++
++    for (int r = 0; r < RINGS; r++)
++      open_armed_ring(r, 7, 7);
++    wait_drained();
++
++    trial_note     = {" after ", stop_name(STOP_QUIESCE, length), " with a timer on every ring"};
++    least_spare    = 1_000_000;
++    quiesce        = 0;
++    tick_period    = 1;
++    tick_phase     = 0;
++    timer_per_ring = TIMER_PER_RING;
++    // now runs to 24 ticks before an epoch, so that the epoch falls while the timers start: the
++    // rings that have started see it young, the rest idle.
++    steps(40 + 13 * trial);
++    while (model_now[12:0] != 13'h1fff - 13'd24)
++      step();
++    tick_period = 16;
++    for (int r = 0; r < RINGS; r++)
++      send_event((r + 37 * trial) % RINGS);
++    // The walker passes every ring before the stop, so that an age that runs fast fires early.
++    steps(4 * RINGS);
++    quiesce     = 1;
++    tick_period = 1;
++    tick_phase  = 0;
++
++    steps(8);
++    count = irq_count;
++    steps(length - 8);
++    if (irq_count !== count)
++      fail($sformatf("the slice served a timer op during %s", stop_name(STOP_QUIESCE, length)));
++
++    // Events on overdue rings as the sweep resumes, mostly ahead of the walker: their write-backs
++    // keep each timer's age.
++    quiesce = 0;
++    for (int r = 0; r < RINGS; r += 16)
++      send_event((r + 5 * trial + 3) % RINGS);
++    waited  = 0;
++    while (timers_due()) begin
++      check_overdue();
++      if (++waited > WAIT_TIMEOUT)
++        fail({"timers still run", trial_note});
++      step();
++    end
++    tick_period = 0;
++    quiesce     = 1;
++    wait_drained();
++    for (int r = 0; r < RINGS; r++)
++      if (r % 16 == (5 * trial + 3) % 16)
++        check_state_late_event(r);
++      else
++        check_state(r);
++    $display("long_stop trial %0d, %s with a timer on every ring: %0d timers, latest %0d of %0d cycles",
++             trial, stop_name(STOP_QUIESCE, length), RINGS, spare_latency, spare_bound);
++  endtask
++
 +  task automatic test_long_stop();
 +    int     lengths [$];
++    int     every_ring [$];
 +    int     trials;
 +    longint run_spare;
 +    longint run_latency;
 +    longint run_bound;
 +
 +    lengths = '{32_700, 32_900, 65_400, 65_700, 100_000, 140_000};
++    every_ring = '{34_000, 45_000};
 +    budget  = cycle;
 +    foreach (lengths[i])
 +      budget += 3 * (lengths[i] + 4000);
@@ -532,6 +609,16 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +    track_spare    = 1;
 +    run_spare      = 1_000_000;
 +    trials         = 0;
++    budget        += 2 * (45_000 + 17_000);
++    foreach (every_ring[i]) begin
++      long_stop_every_ring(every_ring[i], trials);
++      trials++;
++      if (least_spare < run_spare) begin
++        run_spare   = least_spare;
++        run_latency = spare_latency;
++        run_bound   = spare_bound;
++      end
++    end
 +    foreach (lengths[i])
 +      for (int kind = STOP_QUIESCE; kind <= STOP_IRQ_QUEUE; kind++) begin
 +        long_stop_trial(stop_kind_t'(kind), lengths[i], trials);
@@ -761,7 +848,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
    task automatic test_reset();
      int ring;
      int length;
-@@ -1169,6 +1702,8 @@
+@@ -1169,6 +1789,8 @@
        test_name = "config";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -770,7 +857,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      void'($urandom(seed));
  
      cycle           = 0;
-@@ -1184,6 +1719,23 @@
+@@ -1184,6 +1806,23 @@
      cfg_sent_cycle  = 0;
      wr_held         = 0;
      irq_held        = 0;
@@ -794,7 +881,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      clear_model(1);
  
      bring_up();
-@@ -1192,6 +1744,9 @@
+@@ -1192,6 +1831,9 @@
        "traffic":    test_traffic();
        "timers":     test_timers();
        "recreate":   test_recreate();
@@ -804,7 +891,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
        "reset":      test_reset();
        "bist":       test_bist();
        "test_clock": test_clock();
-@@ -1202,6 +1757,8 @@
+@@ -1202,6 +1844,8 @@
        fail("timer interrupts still expected at the end");
      $display("%s: %0d cycles, %0d entries, %0d interrupts, %0d and %0d events dropped on disabled and full rings",
               test_name, cycle, model_produced, model_irq_count, model_drop_disabled, model_drop_full);
