@@ -40,6 +40,9 @@ $(RELEASE_1_3_SLICE)/synth/cqm_slice.v: $(RELEASE_1_3_SLICE)/synth/.inputs
 	@test -f $@
 
 # FUNCTIONAL ECO
+# The kept files (-o, below) stop make from remaking anything on account of
+# the ECO's database, so a new ECO first removes what was made from the last
+# one: its views, and the runs on its netlists.
 
 $(RELEASE_1_3_SLICE)/eco/cqm_slice.patch: build/cqm_slice/synth/cqm_slice.v $(RELEASE_1_3_SLICE)/synth/cqm_slice.v \
     build/cqm_slice/final/cqm_slice_logic.v scripts/eco_patch
@@ -57,7 +60,8 @@ $(RELEASE_1_3_SLICE)/final/cqm_slice.odb $(RELEASE_1_3_SLICE)/final/cqm_slice.de
     build/cqm_slice/final/cqm_slice.odb build/cqm_slice/gpl/cqm_slice.chains $(RELEASE_1_3_SLICE)/eco/cqm_slice.patch \
     $(call stamp,release-1-3-eco)
 	@mkdir -p $(RELEASE_1_3_SLICE)/final
-	rm -rf $(RELEASE_1_3_SLICE)/final $(RELEASE_1_3_SLICE)/eco_place
+	rm -rf $(RELEASE_1_3_SLICE)/final $(RELEASE_1_3_SLICE)/eco_place $(RELEASE_1_3_SLICE)/views \
+	  $(RELEASE_1_3_BUILD)/sims $(RELEASE_1_3_BUILD)/analysis
 	@mkdir -p $(RELEASE_1_3_SLICE)/final
 	LEVEL=cqm_slice START_DB=build/cqm_slice/final/cqm_slice.odb START_CHAINS=build/cqm_slice/gpl/cqm_slice.chains \
 	  ECO_PATCH=$(RELEASE_1_3_SLICE)/eco/cqm_slice.patch ECO_BUILD=$(RELEASE_1_3_SLICE) LAYOUT_HOOK=$(LAYOUT_HOOK) \
