@@ -351,7 +351,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      clear_model(1);
      step();
      check_reset_outputs();
-@@ -1013,6 +1143,496 @@
+@@ -1013,6 +1143,498 @@
      check_counters();
    endtask
  
@@ -517,14 +517,10 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +             rings_before.size() + rings_after.size(), spare_latency, spare_bound);
 +  endtask
 +
-+  // Every ring at once. Each ring's age is its own logic, so a fault in one ring's age shows only
-+  // where that ring has a timer across a long stop. Here all 256 rings start a timer of 128 ticks,
-+  // just before an epoch, with a tick every 16 cycles so that none falls due before the quiesce;
-+  // the walker passes every ring in the 64 ticks before it, and the quiesce then lasts over 2^15
-+  // ticks, a tick every cycle. The events go to the rings in an order that each trial turns.
-+  // A ring whose overdue timer meets an event after the stop: the interrupt comes from the event's
-+  // own op, which counts the entry into it (count 0), or from the walker's op before the event
-+  // (count 1, as the model holds). Every other field must match.
++  // A ring whose overdue timer meets an event after the stop. The model clears a ring's count at
++  // its deadline's tick, but after a stop the slice takes the timer op later, so the count of an
++  // event that comes between may be cleared with it: the slice may read 0 where the model holds
++  // 1. Every other field must match.
 +  task automatic check_state_late_event(int ring);
 +    logic [63:0] value;
 +    logic [63:0] expected;
@@ -534,6 +530,12 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +      fail($sformatf("state of ring %0d reads 0x%016h, expected 0x%016h or a count of 0", ring, value, expected));
 +  endtask
 +
++  // Every ring at once. Each ring's age is its own logic, so a fault in one ring's age shows only
++  // where that ring has a timer across a long stop, or idles through an epoch. Here all 256 rings,
++  // armed, idle through an epoch and then start a timer of 128 ticks just before the next one,
++  // with a tick every 16 cycles so that none falls due before the quiesce; the walker passes
++  // every ring in the 64 ticks before it, and the quiesce then lasts over 2^15 ticks, a tick every
++  // cycle. The events go to the rings in an order that each trial turns.
 +  task automatic long_stop_every_ring(int length, int trial);
 +    logic [15:0] count;
 +    longint      waited;
@@ -548,9 +550,12 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +    tick_period    = 1;
 +    tick_phase     = 0;
 +    timer_per_ring = TIMER_PER_RING;
-+    // now runs to 24 ticks before an epoch, so that the epoch falls while the timers start: the
-+    // rings that have started see it young, the rest idle.
++    // now runs past an epoch with every ring idle and armed, and on to 24 ticks before the next,
++    // so that that epoch falls while the timers start: the rings that have started see it young,
++    // the rest idle.
 +    steps(40 + 13 * trial);
++    while (model_now[12:0] != 13'h0002)
++      step();
 +    while (model_now[12:0] != 13'h1fff - 13'd24)
 +      step();
 +    tick_period = 16;
@@ -568,10 +573,10 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +    if (irq_count !== count)
 +      fail($sformatf("the slice served a timer op during %s", stop_name(STOP_QUIESCE, length)));
 +
-+    // Events on overdue rings as the sweep resumes, mostly ahead of the walker: their write-backs
-+    // keep each timer's age.
++    // An event on every overdue ring as the sweep resumes, most of them ahead of the walker: their
++    // write-backs keep each timer's age, and no other ring's.
 +    quiesce = 0;
-+    for (int r = 0; r < RINGS; r += 16)
++    for (int r = 0; r < RINGS; r++)
 +      send_event((r + 5 * trial + 3) % RINGS);
 +    waited  = 0;
 +    while (timers_due()) begin
@@ -584,10 +589,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +    quiesce     = 1;
 +    wait_drained();
 +    for (int r = 0; r < RINGS; r++)
-+      if (r % 16 == (5 * trial + 3) % 16)
-+        check_state_late_event(r);
-+      else
-+        check_state(r);
++      check_state_late_event(r);
 +    $display("long_stop trial %0d, %s with a timer on every ring: %0d timers, latest %0d of %0d cycles",
 +             trial, stop_name(STOP_QUIESCE, length), RINGS, spare_latency, spare_bound);
 +  endtask
@@ -609,7 +611,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
 +    track_spare    = 1;
 +    run_spare      = 1_000_000;
 +    trials         = 0;
-+    budget        += 2 * (45_000 + 17_000);
++    budget        += 2 * (45_000 + 30_000);
 +    foreach (every_ring[i]) begin
 +      long_stop_every_ring(every_ring[i], trials);
 +      trials++;
@@ -848,7 +850,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
    task automatic test_reset();
      int ring;
      int length;
-@@ -1169,6 +1789,8 @@
+@@ -1169,6 +1791,8 @@
        test_name = "config";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
@@ -857,7 +859,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      void'($urandom(seed));
  
      cycle           = 0;
-@@ -1184,6 +1806,23 @@
+@@ -1184,6 +1808,23 @@
      cfg_sent_cycle  = 0;
      wr_held         = 0;
      irq_held        = 0;
@@ -881,7 +883,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
      clear_model(1);
  
      bring_up();
-@@ -1192,6 +1831,9 @@
+@@ -1192,6 +1833,9 @@
        "traffic":    test_traffic();
        "timers":     test_timers();
        "recreate":   test_recreate();
@@ -891,7 +893,7 @@ diff -ru a/tb/cqm_slice_tb.sv b/tb/cqm_slice_tb.sv
        "reset":      test_reset();
        "bist":       test_bist();
        "test_clock": test_clock();
-@@ -1202,6 +1844,8 @@
+@@ -1202,6 +1846,8 @@
        fail("timer interrupts still expected at the end");
      $display("%s: %0d cycles, %0d entries, %0d interrupts, %0d and %0d events dropped on disabled and full rings",
               test_name, cycle, model_produced, model_irq_count, model_drop_disabled, model_drop_full);
