@@ -130,6 +130,32 @@ frozen-except: scripts/frozen_except
 
 .PHONY: frozen-except
 
+# The ECO's slice must give the top the pins that release 1.1's abstract
+# gives, shape for shape, since the top's routes end on them. Neither
+# abstract is a prerequisite, so that nothing is rebuilt from here.
+ABSTRACT_BEFORE ?= build/cqm_slice/views/cqm_slice.lef
+ABSTRACT_AFTER ?= $(RELEASE_1_3_SLICE)/views/cqm_slice.lef
+ABSTRACT_FAULT_DIR := build/abstract_pins_fault
+
+check-slice-abstract: scripts/abstract_pins
+	scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_AFTER)
+
+# A rectangle moved by a track, and a missing abstract, must each fail.
+check-slice-abstract-fault: scripts/abstract_pins
+	rm -rf $(ABSTRACT_FAULT_DIR)
+	mkdir -p $(ABSTRACT_FAULT_DIR)
+	awk '/^  PIN bist_busy$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 = sprintf("%.3f", $$3 + 0.048); done = 1} 1' \
+	  $(ABSTRACT_BEFORE) > $(ABSTRACT_FAULT_DIR)/moved.lef
+	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/moved.lef > $(ABSTRACT_FAULT_DIR)/moved.log; then \
+	  echo "check-slice-abstract passed a moved rectangle"; exit 1; fi
+	grep -q '^  bist_busy: 1 shapes gone, 1 new' $(ABSTRACT_FAULT_DIR)/moved.log
+	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/none.lef > $(ABSTRACT_FAULT_DIR)/none.log; then \
+	  echo "check-slice-abstract passed a missing abstract"; exit 1; fi
+	grep -q '^FAIL abstract_pins: cannot read' $(ABSTRACT_FAULT_DIR)/none.log
+	@echo "check-slice-abstract fails as expected on a moved rectangle and on a missing abstract"
+
+.PHONY: check-slice-abstract check-slice-abstract-fault
+
 # The top's bump feed points for sign-off IR follow its grid: the committed
 # file must be what the generator makes from the final layout.
 bump-sources: build/braintree_cqm/eco/braintree_cqm.def scripts/bump_sources
