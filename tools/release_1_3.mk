@@ -102,6 +102,7 @@ release-1-3-checks: release-1-3-layout
 	$(RELEASE_1_3_MAKE) age-sim age-sim-fault || status=1; \
 	$(RELEASE_1_3_MAKE) SIM_STAGE=final age-sim-netlist || status=1; \
 	$(MAKE) age-sim-released || status=1; \
+	$(MAKE) check-slice-abstract check-slice-abstract-fault || status=1; \
 	$(RELEASE_1_3_MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(RELEASE_1_3_MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	exit $$status
