@@ -105,60 +105,23 @@ proc connect_held {iterm net} {
   $net setDoNotTouch $held
 }
 
-# A new flop takes the nearest leaf of its sibling's clock tree that has
-# fewer than eco_leaf_sinks sinks (flops and clock gates), so that no leaf's
-# slew or arrival moves far. The leaves of one tree share the clock net's name
-# after clknet_leaf_N_.
-set leaf_sinks [dict create]
-set leaf_place [dict create]
-foreach net [$block getNets] {
-  if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> root]} {
-    continue
-  }
-  set count 0
-  set sx 0
-  set sy 0
+# The new flops get leaves of their own. The start's leaves drive up to 24
+# sinks in clusters a few microns across, and those beside the sweep are
+# full, so a new flop hung on a start leaf lands tens of microns from it: its
+# wire slows the leaf and every clock gate behind it (release 1.3's record
+# has the attempts). A flop whose sibling hangs on a leaf of a built tree
+# waits for its place; the others take their sibling's clock net.
+proc leaf_driver {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-      lassign [center [$iterm getInst]] x y
-      set sx [expr {$sx + $x}]
-      set sy [expr {$sy + $y}]
-      incr count
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  if {$count > 0} {
-    dict set leaf_sinks [$net getName] $count
-    dict set leaf_place [$net getName] [list $root [expr {$sx / $count}] [expr {$sy / $count}]]
-  }
-}
-
-proc clock_leaf {flop sibling_net} {
-  global leaf_sinks leaf_place eco_leaf_sinks block
-  if {![regexp {^clknet_leaf_\d+_(.*)$} [$sibling_net getName] -> root]} {
-    return $sibling_net
-  }
-  lassign [center $flop] x y
-  set best ""
-  set best_distance 0
-  dict for {name place} $leaf_place {
-    lassign $place leaf_root lx ly
-    if {$leaf_root ne $root || [dict get $leaf_sinks $name] >= $eco_leaf_sinks} {
-      continue
-    }
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $name
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no leaf of [$sibling_net getName]'s tree has room for [$flop getName]"
-  }
-  dict incr leaf_sinks $best
-  return [$block findNet $best]
+  error "clock net [$net getName] has no driver"
 }
 
 set created [dict create]
+set leaf_flops [dict create]
 foreach record $new_regs {
   lassign $record name master_name
   set twin [scan_twin $master_name]
@@ -172,9 +135,158 @@ foreach record $new_regs {
   set inst [odb::dbInst_create $block [$db findMaster $twin] [database_name $name]]
   $inst setLocation {*}[$sibling getLocation]
   $inst setPlacementStatus PLACED
-  connect_held [$inst findITerm CLK] [clock_leaf $inst [[$sibling findITerm CLK] getNet]]
+  set clock_net [[$sibling findITerm CLK] getNet]
+  if {[regexp {^clknet_leaf_\d+_(.*)$} [$clock_net getName] -> root]} {
+    dict lappend leaf_flops $root $inst
+  } else {
+    connect_held [$inst findITerm CLK] $clock_net
+  }
   connect_held [$inst findITerm SE] [[$sibling findITerm SE] getNet]
   dict set created $name $inst
+}
+
+# Once the new flops are placed, those of each tree are clustered by place,
+# as the tree builder clusters sinks, into groups of about eco_leaf_size and
+# at most eco_leaf_sinks. Each group gets a leaf buffer at its middle, of
+# the master of the tree's nearest leaf buffer that clocks flops alone and on
+# that buffer's parent net, so that it arrives with its neighbours.
+set twin_buffers {}
+proc group_center {flops} {
+  set sx 0
+  set sy 0
+  foreach flop $flops {
+    lassign [center $flop] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  return [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}]]
+}
+
+proc cluster_flops {flops} {
+  global eco_leaf_size eco_leaf_sinks
+  set count [llength $flops]
+  set groups [expr {($count + $eco_leaf_size - 1) / $eco_leaf_size}]
+  if {$groups * $eco_leaf_sinks < $count} {
+    error "$count flops do not fit $groups leaves of $eco_leaf_sinks"
+  }
+  # Start from runs of the flops in row order, then move each flop to its
+  # nearest centre with room, nearest pairs first.
+  set ordered [lsort -command {apply {{a b} {
+    lassign [center $a] ax ay
+    lassign [center $b] bx by
+    if {$ay != $by} { return [expr {$ay < $by ? -1 : 1}] }
+    if {$ax != $bx} { return [expr {$ax < $bx ? -1 : 1}] }
+    return [string compare [$a getName] [$b getName]]
+  }}} $flops]
+  set centres {}
+  for {set g 0} {$g < $groups} {incr g} {
+    set first [expr {$g * $count / $groups}]
+    set last [expr {($g + 1) * $count / $groups - 1}]
+    lappend centres [group_center [lrange $ordered $first $last]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set pairs {}
+    set index 0
+    foreach flop $ordered {
+      lassign [center $flop] x y
+      set g 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        lappend pairs [list [expr {abs($cx - $x) + abs($cy - $y)}] $index $g]
+        incr g
+      }
+      incr index
+    }
+    set room [lrepeat $groups $eco_leaf_sinks]
+    set taken [lrepeat $count -1]
+    foreach pair [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $pairs]]] {
+      lassign $pair distance index g
+      if {[lindex $taken $index] >= 0 || [lindex $room $g] == 0} {
+        continue
+      }
+      lset taken $index $g
+      lset room $g [expr {[lindex $room $g] - 1}]
+    }
+    set members [lrepeat $groups {}]
+    for {set index 0} {$index < $count} {incr index} {
+      set g [lindex $taken $index]
+      lset members $g [concat [lindex $members $g] [list [lindex $ordered $index]]]
+    }
+    set moved {}
+    for {set g 0} {$g < $groups} {incr g} {
+      if {[llength [lindex $members $g]] > 0} {
+        lappend moved [group_center [lindex $members $g]]
+      } else {
+        lappend moved [lindex $centres $g]
+      }
+    }
+    if {$moved eq $centres} {
+      break
+    }
+    set centres $moved
+  }
+  return [lmap group $members {if {[llength $group] == 0} continue; set group}]
+}
+
+proc build_leaves {} {
+  global leaf_flops block twin_buffers created
+  set twin_count 0
+  foreach root [lsort [dict keys $leaf_flops]] {
+    # Only leaves that clock flops alone count: the tree builder also names
+    # nets leaves that feed clock gates and the next level of buffers, and
+    # those arrive about 90 ps early.
+    set leaves {}
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_leaf_\d+_(.*)$} [$net getName] -> net_root] || $net_root ne $root} {
+        continue
+      }
+      set flops_only 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_flop [[[$iterm getInst] getMaster] getName]]} {
+          set flops_only 0
+          break
+        }
+      }
+      if {$flops_only} {
+        lappend leaves [leaf_driver $net]
+      }
+    }
+    if {[llength $leaves] == 0} {
+      error "the tree of $root has no leaf that clocks flops alone"
+    }
+    foreach group [cluster_flops [dict get $leaf_flops $root]] {
+      lassign [group_center $group] x y
+      set nearest ""
+      set nearest_distance 0
+      foreach driver $leaves {
+        lassign [center $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $driver
+          set nearest_distance $distance
+        }
+      }
+      set parent [[$nearest findITerm A] getNet]
+      set buffer_name clkbuf_eco_leaf_$twin_count
+      set buffer [odb::dbInst_create $block [$nearest getMaster] $buffer_name]
+      set box [$nearest getBBox]
+      $buffer setLocation [expr {int($x) - ([$box xMax] - [$box xMin]) / 2}] [expr {int($y) - ([$box yMax] - [$box yMin]) / 2}]
+      $buffer setPlacementStatus PLACED
+      connect_held [$buffer findITerm A] $parent
+      set net [odb::dbNet_create $block clknet_eco_leaf_$twin_count]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach flop $group {
+        [$flop findITerm CLK] connect $net
+      }
+      $net setDoNotTouch 1
+      $buffer setDoNotTouch 1
+      dict set created $buffer_name $buffer
+      lappend twin_buffers $buffer
+      puts "clock leaf $buffer_name beside [$nearest getName] on [$parent getName]: [llength $group] new flops"
+      incr twin_count
+    }
+  }
 }
 
 # NEW CELLS
@@ -292,8 +404,9 @@ foreach record $pin_records {
 # Logic that only fed the replaced cones goes, with its buffers. The clock
 # tree and the scan enable tree are dont_touch and stay.
 set removed {}
+set kept_on_ports {}
 proc sweep_net {name} {
-  global removed block
+  global removed block kept_on_ports created
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getBTermCount] > 0} {
     return
@@ -316,6 +429,7 @@ proc sweep_net {name} {
       continue
     }
     set live 0
+    set on_port 0
     set inputs {}
     foreach iterm [$inst getITerms] {
       set other [$iterm getNet]
@@ -326,9 +440,41 @@ proc sweep_net {name} {
         set live 1
       } else {
         lappend inputs [$other getName]
+        if {[$other getBTermCount] > 0} {
+          set on_port 1
+        }
       }
     }
     if {$live} {
+      continue
+    }
+    # A dead gate that reads a port's net stays, its output open: removing
+    # it would leave that net's wires a stub, and the wires are the pin
+    # shapes that the slice's abstract gives the port. Its other inputs go
+    # to a tie cell of its own, so that the dead logic behind them goes.
+    if {$on_port} {
+      lappend kept_on_ports $inst_name
+      set tie ""
+      set freed {}
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL" || [$other getSigType] in {POWER GROUND} || ![$iterm isInputSignal]
+            || [$other getBTermCount] > 0} {
+          continue
+        }
+        if {$tie eq ""} {
+          set tie [tie_net 0]
+          foreach tie_iterm [$tie getITerms] {
+            dict set created [[$tie_iterm getInst] getName] [$tie_iterm getInst]
+          }
+        }
+        lappend freed [$other getName]
+        $iterm disconnect
+        $iterm connect $tie
+      }
+      foreach input [lsort -unique $freed] {
+        sweep_net $input
+      }
       continue
     }
     lappend removed $inst_name
@@ -343,6 +489,7 @@ foreach name [lsort -unique $released] {
   sweep_net $name
 }
 puts "dead gates removed: [llength $removed]"
+puts "dead gates kept on port nets: [llength $kept_on_ports] [lsort $kept_on_ports]"
 
 # DROPPED FLOPS
 
@@ -576,6 +723,30 @@ set_placement_padding -instances [lmap inst [dict values $created] {$inst getNam
   -left $eco_padding -right $eco_padding
 global_placement -incremental -routability_driven -density $eco_place_density
 detailed_placement
+build_leaves
+detailed_placement
+
+# PORT NETS
+# The slice's abstract gives each port the wires of its net, and the top's
+# release 1.1 routes end on them, so a port's net keeps its pins and wires:
+# repairs see it dont_touch, and the router's windows leave it.
+proc hold_port_nets {} {
+  set held_nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  return $held_nets
+}
+
+proc release_port_nets {held_nets} {
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 
 # REPAIR
 
@@ -590,9 +761,11 @@ foreach inst $held {
     lappend touchable $inst
   }
 }
+set port_nets [hold_port_nets]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
+release_port_nets $port_nets
 foreach inst $touchable {
   $inst setDoNotTouch 0
 }
@@ -636,6 +809,9 @@ proc destroy_changed_wires {} {
       }
     }
     if {$changed} {
+      if {[$net getBTermCount] > 0} {
+        error "the ECO changed the pins of port net $name, whose wires the top's routes reach"
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
@@ -648,18 +824,35 @@ proc destroy_changed_wires {} {
   puts "nets routed again: $count"
 }
 
-proc route_and_check {round} {
-  global eco_dir level route_thread_count thread_count
-  global_route -end_incremental
-  set_thread_count $route_thread_count
-  detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1
-  set_thread_count $thread_count
+proc check_route {round} {
+  global eco_dir
   utl::teeStringBegin
   detailed_route -check_only -output_drc $eco_dir/check_drc_$round.rpt
   set messages [utl::teeStringEnd]
   if {![regexp {Number of violations = (\d+)} $messages -> violations]} {
     error "the router's check gave no count"
   }
+  return $violations
+}
+
+# A call that leaves violations is followed by further calls, which go on
+# from its wires, while each lowers the count.
+proc route_and_check {round} {
+  global eco_dir level route_thread_count thread_count eco_route_calls
+  global_route -end_incremental
+  set_thread_count $route_thread_count
+  detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1
+  set violations [check_route $round]
+  for {set call 2} {$violations > 0 && $call <= $eco_route_calls} {incr call} {
+    puts "router violations after call [expr {$call - 1}] of round $round: $violations"
+    detailed_route -output_drc $eco_dir/route_drc_${round}_$call.rpt -verbose 1
+    set before $violations
+    set violations [check_route $round]
+    if {$violations >= $before} {
+      break
+    }
+  }
+  set_thread_count $thread_count
   puts "router violations after round $round: $violations"
   return $violations
 }
@@ -679,7 +872,8 @@ proc require_clean {round violations} {
 # The router's markers, binned, give the windows where it could not fit the
 # new wires among the old ones. Every signal net whose wires cross such a
 # window loses them, so that the router can lay the window out again; the
-# clock tree, the scan enable tree and the supplies keep theirs.
+# clock tree, the scan enable tree, the ports' nets and the supplies keep
+# theirs.
 proc free_windows {report} {
   global block dbu eco_window_bin eco_window_margin rerouted
   set channel [open $report]
@@ -700,7 +894,7 @@ proc free_windows {report} {
   set count 0
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+    if {$wire eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
       continue
     }
     set clock 0
@@ -741,8 +935,23 @@ proc route_with_windows {name} {
   require_clean $name $violations
 }
 
+# The ports' nets keep their wires as fixed wires while the router works,
+# since it moves routed wires to make way, and dont_touch does not stop it.
+proc fix_port_wires {type} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      $net setWireType $type
+      incr count
+    }
+  }
+  puts "port nets with $type wires: $count"
+}
+
 set start_cells $cells_before
 set rerouted [dict create]
+fix_port_wires FIXED
 destroy_changed_wires
 route_with_windows route
 
@@ -776,6 +985,8 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   global_route -start_incremental
+  # Start cells are locked through the repairs too: a buffer that the
+  # resizer inserts is legalized at once, and would push a placed neighbour.
   set touchable {}
   set locked {}
   foreach inst [$block getInsts] {
@@ -786,18 +997,18 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend locked $inst
+        $inst setPlacementStatus LOCKED
       }
     }
   }
   repair_scan_enable_slew "" $eco_slew_margin
+  set port_nets [hold_port_nets]
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
+  release_port_nets $port_nets
   foreach inst $touchable {
     $inst setDoNotTouch 0
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
   }
   detailed_placement
   foreach inst $locked {
@@ -857,6 +1068,7 @@ puts "cells added [llength $added], removed [llength $removed_cells], moved or r
 
 # FINAL DATABASE
 
+fix_port_wires ROUTED
 save_stage final
 write_verilog $eco_dir/$level.v
 write_verilog -remove_cells $filler_cells $eco_dir/${level}_logic.v

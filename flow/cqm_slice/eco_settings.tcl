@@ -17,8 +17,21 @@ set eco_window_bin 5.0
 set eco_window_margin 2.0
 set eco_window_rounds 3
 
+# A route that stops with violations because its count no longer falls can
+# go on from its own wires: each round makes up to three calls, while the
+# count falls, before any window is freed. With one call, the third window
+# round of an ECO with the ports' wires held still left 855 violations.
+set eco_route_calls 3
 
-# The clock tree's leaves drive up to 24 sinks. At 27 the ungated tree of
-# the sweep, which takes all 256 new flops, has 330 places free. A leaf that
-# took 23 new flops reached 137 ps of slew at TT against 60.
-set eco_leaf_sinks 27
+
+# The new flops' leaves take about 16 of them each, so that a leaf spans
+# about as much as the tree builder's leaves of 24 start flops, which sit
+# packed among other cells, and at most as many sinks as the tree builder
+# gave a leaf.
+set eco_leaf_size 16
+set eco_leaf_sinks 24
+
+# The ECO's timer read hold at FF 5.1 ps where sign-off read -2.6 ps on the
+# port paths whose wires the window routing laid again (release 1.3's
+# record), so the ECO repairs hold to 10 ps, above the base flow's 5.
+set eco_hold_margin 10
