@@ -217,17 +217,21 @@ slice database (``build/cqm_slice/final``) in one scripted stage
    cone is proven equal to a net of the old netlist whose cone the database
    still holds, gate for gate by function, the database's net is taken.
 #. The copied cells and the new flops (scan twins of the synthesized ones)
-   are created, each new flop on its neighbour's clock leaf and scan enable
-   net. The changed registers' data pins move to the new cones, and the gates
-   that fed only the old cones are swept. The flop that the new RTL dropped
-   leaves its chain.
+   are created, each new flop on its neighbour's scan enable net. The changed
+   registers' data pins move to the new cones, and the gates that fed only the
+   old cones are swept. The flop that the new RTL dropped leaves its chain.
 #. Each new flop goes into the nearest chain that is shorter than the target,
    in front of an existing flop, which keeps every chain on one shift clock,
    so no lockup latch is needed. The chain file is written again.
 #. With every start cell fixed, a global placement of the new cells alone
    spreads them over the free sites beside their fanin and fanout, and the
-   legalizer places them with the start cells locked. Repair then buffers the
-   new nets and sizes the new cells, with every start cell dont_touch.
+   legalizer places them with the start cells locked. The new flops are then
+   clustered by place, as the tree builder clusters sinks, into 16 groups of
+   about 16 (at most 24, the tree builder's leaf size), and each group gets a
+   new leaf buffer at its middle, of the master of the nearest leaf of the
+   sweep's clock tree and on that leaf's parent net (Clock leaves, below).
+   Repair then buffers the new nets and sizes the new cells, with every start
+   cell and the clock tree dont_touch.
 #. Only the nets whose pins changed lose their wires, and the router routes
    them. Where it leaves violations among the old wires, the nets that cross
    each 5 um bin with a marker are routed again (DR-36's case packs the new
@@ -242,6 +246,27 @@ slice database (``build/cqm_slice/final``) in one scripted stage
 The slice's views and GDS are then written from the ECO's database, and the
 top's GDS is merged again with them (``make release-1-3-layout``). The top's
 own database, DEF and cells are release 1.1's.
+
+Clock leaves
+------------
+
+The new flops hang on new leaf buffers, not on the start's leaves, which the
+description of this release asked for. The start's ungated tree, which clocks
+the sweep's maps, has 48 leaves of up to 24 sinks, each packed into a few
+microns among other cells, and the 15 leaves that clock ``running_map`` beside
+the sweep are full. Release 1.3's record (runs/release_1_3.rst) has the
+attempts with start leaves: each new flop on the nearest leaf with fewer than
+27 sinks (attempt 6) gave 160 ps of clock slew against 60 and 93 ps of port
+skew against 50, and flop leaves of up to 30 sinks gave 200 ps and 68 ps,
+because the leaves near the sweep fill first and the rest of the new flops
+hang tens of microns from their leaf, whose long wire then slows the leaf
+and the clock gates behind it. So each group of new flops gets a buffer of
+the tree's own leaf master on the parent net of the nearest start leaf: the
+start's leaves, their sinks and their places are unchanged, the parent nets
+gain a sink each, and the ``[frozen]`` clock tree check lists the new buffers
+with the new flops. A new leaf buffer beside each full start leaf (attempt 7)
+failed as well, because the placer spread each buffer's flops far from it; the
+buffers are therefore placed after the flops, at the middle of each group.
 
 Sign-off
 --------

@@ -83,7 +83,26 @@ Each attempt ran the whole ECO stage from release 1.1's database.
        than 27 sinks, counting clock gates, since the flop leaves alone lack
        room for 256 more at 27
      - clean route after three repair rounds; setup +7.4 ps and hold +5.1 ps
-       in the ECO's own extraction. Sign-off below.
+       in the ECO's own extraction. Sign-off below (attempt 6).
+   * - 7
+     - a new leaf buffer beside each start leaf that clocks siblings of new
+       flops, on that leaf's parent net (12 buffers); hold repaired to 10 ps
+     - clean route; setup +9.6 ps and hold +10.1 ps in the ECO's own
+       extraction. Sign-off: slack passes, but the placer had spread each
+       buffer's flops over up to 60 um and pulled four buffers to the die's
+       edge, so clocks failed harder (210.2 ps of slew, 93.0 ps of port
+       skew), and the repair of the late clocks took 1,345 cells, so cells
+       added were 5,088 (at most 4,800)
+   * - 8
+     - as 7, with the new flops and leaf buffers held at their siblings'
+       places through the global placement
+     - stopped: the router left 5,547 violations after three window rounds in
+       the packed bins beside the sweep
+   * - 9
+     - the new flops placed freely, as in 6, then clustered by place into 16
+       groups of about 16, each on a new leaf buffer at its middle, on the
+       parent net of the nearest start leaf
+     - below
 
 Sign-off of the last ECO
 ========================
