@@ -219,13 +219,19 @@ slice database (``build/cqm_slice/final``) in one scripted stage
 #. The copied cells and the new flops (scan twins of the synthesized ones)
    are created, each new flop on its neighbour's scan enable net. The changed
    registers' data pins move to the new cones, and the gates that fed only the
-   old cones are swept. The flop that the new RTL dropped leaves its chain.
+   old cones are swept. A dead gate that reads a port's net stays, with its
+   other inputs tied low by a new tie cell, so that the port's net keeps its
+   pins and wires; the dead cone behind it goes. The flop that the new RTL
+   dropped leaves its chain.
 #. Each new flop goes into the nearest chain that is shorter than the target,
    in front of an existing flop, which keeps every chain on one shift clock,
    so no lockup latch is needed. The chain file is written again.
 #. With every start cell fixed, a global placement of the new cells alone
    spreads them over the free sites beside their fanin and fanout, and the
-   legalizer places them with the start cells locked. The new flops are then
+   legalizer places them with the start cells locked. Placement blockages
+   over the ports' wires on M1 and M2, a site and a half wider on each side,
+   keep new cells from under them while new cells are placed, here and in
+   the repair rounds. The new flops are then
    clustered by place, as the tree builder clusters sinks, into 16 groups of
    about 16 (at most 24, the tree builder's leaf size), and each group gets a
    new leaf buffer at its middle, of the master of the nearest leaf of the
@@ -233,9 +239,14 @@ slice database (``build/cqm_slice/final``) in one scripted stage
    Repair then buffers the new nets and sizes the new cells, with every start
    cell and the clock tree dont_touch.
 #. Only the nets whose pins changed lose their wires, and the router routes
-   them. Where it leaves violations among the old wires, the nets that cross
-   each 5 um bin with a marker are routed again (DR-36's case packs the new
-   logic beside the sweep).
+   them, with the wires of the slice's port nets held fixed, since the top's
+   release 1.1 routes end on them and the abstract gives each port the wire
+   on its pin layer. The router goes on from its own wires for up to five
+   calls while its count falls. Where it still leaves violations, the nets
+   with a wire near a marker lose their wires and are routed again: near
+   each marker's box widened by 1 um while at most 400 markers are left,
+   else in each 5 um bin with a marker and 2 um round it. Port nets and the
+   clock tree keep their wires there too.
 #. On extracted wires, a repair round mends setup, hold and slew where the
    change needs it, again only on new cells and the nets into them, and the
    changed nets are routed again. Fill and supply connections are restored.

@@ -719,6 +719,53 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# The ports' nets keep their wires (PORT NETS, below), and a new cell placed
+# under a port's wire on the pin layers can then be reached by neither: the
+# router left cells beside such wires with end-of-line and spacing markers
+# that no further call could clear. So placement blockages over those wires,
+# a site and a half wider on each side, keep new cells off them while they
+# are placed, and go again before the placement is checked, since start
+# cells lie under them.
+proc port_wire_blockages {} {
+  global block dbu eco_blockage_layers eco_blockage_extension
+  set extension [expr {int($eco_blockage_extension * $dbu)}]
+  set blockages {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $eco_blockage_layers} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ni $eco_blockage_layers} {
+        continue
+      }
+      lappend blockages [odb::dbBlockage_create $block \
+        [expr {[$shape xMin] - $extension}] [$shape yMin] \
+        [expr {[$shape xMax] + $extension}] [$shape yMax]]
+    }
+  }
+  puts "placement blockages over the ports' wires: [llength $blockages]"
+  return $blockages
+}
+
+proc remove_blockages {blockages} {
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+set port_blockages [port_wire_blockages]
 set_placement_padding -instances [lmap inst [dict values $created] {$inst getName}] \
   -left $eco_padding -right $eco_padding
 global_placement -incremental -routability_driven -density $eco_place_density
@@ -770,6 +817,7 @@ foreach inst $touchable {
   $inst setDoNotTouch 0
 }
 detailed_placement
+remove_blockages $port_blockages
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
@@ -872,29 +920,49 @@ proc require_clean {round violations} {
 # The router's markers, binned, give the windows where it could not fit the
 # new wires among the old ones. Every signal net whose wires cross such a
 # window loses them, so that the router can lay the window out again; the
-# clock tree, the scan enable tree, the ports' nets and the supplies keep
-# theirs.
+# clock tree, the ports' nets and the supplies keep theirs. The scan enable
+# tree is dont_touch for the repairs, not for the router, and a marker
+# between its wire and a port's fixed wire clears only if it can move.
+#
+# With few markers left, the windows are the markers' own boxes widened by
+# eco_marker_margin, since a bin's window then frees a few thousand nets for
+# a few dozen markers.
 proc free_windows {report} {
-  global block dbu eco_window_bin eco_window_margin rerouted
+  global block dbu eco_window_bin eco_window_margin eco_marker_limit eco_marker_margin rerouted
   set channel [open $report]
   set text [read $channel]
   close $channel
-  set bins [dict create]
-  foreach {match x y} [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\)} $text] {
-    dict set bins [expr {int($x / $eco_window_bin)}],[expr {int($y / $eco_window_bin)}] 1
-  }
+  set markers [regexp -all -inline {bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\)\s*-\s*\(\s*([\d.]+),\s*([\d.]+)\s*\)} $text]
   set boxes {}
-  foreach bin [dict keys $bins] {
-    lassign [split $bin ,] column row
-    lappend boxes [list [expr {int(($column * $eco_window_bin - $eco_window_margin) * $dbu)}] \
-      [expr {int(($row * $eco_window_bin - $eco_window_margin) * $dbu)}] \
-      [expr {int((($column + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}] \
-      [expr {int((($row + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}]]
+  if {[llength $markers] / 5 <= $eco_marker_limit} {
+    foreach {match x0 y0 x1 y1} $markers {
+      lappend boxes [list [expr {int(($x0 - $eco_marker_margin) * $dbu)}] [expr {int(($y0 - $eco_marker_margin) * $dbu)}] \
+        [expr {int(($x1 + $eco_marker_margin) * $dbu)}] [expr {int(($y1 + $eco_marker_margin) * $dbu)}]]
+    }
+    set kind "markers widened by $eco_marker_margin um"
+  } else {
+    set bins [dict create]
+    foreach {match x0 y0 x1 y1} $markers {
+      dict set bins [expr {int($x0 / $eco_window_bin)}],[expr {int($y0 / $eco_window_bin)}] 1
+    }
+    foreach bin [dict keys $bins] {
+      lassign [split $bin ,] column row
+      lappend boxes [list [expr {int(($column * $eco_window_bin - $eco_window_margin) * $dbu)}] \
+        [expr {int(($row * $eco_window_bin - $eco_window_margin) * $dbu)}] \
+        [expr {int((($column + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}] \
+        [expr {int((($row + 1) * $eco_window_bin + $eco_window_margin) * $dbu)}]]
+    }
+    set kind "bins of $eco_window_bin um"
+  }
+  if {[llength $boxes] == 0} {
+    error "$report gives no marker box"
   }
   set count 0
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
+    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getBTermCount] > 0} {
       continue
     }
     set clock 0
@@ -908,17 +976,36 @@ proc free_windows {report} {
       continue
     }
     set box [$wire getBBox]
+    set near {}
     foreach window $boxes {
       lassign $window x0 y0 x1 y1
       if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        odb::dbWire_destroy $wire
-        dict set rerouted [$net getName] 1
-        incr count
-        break
+        lappend near $window
       }
     }
+    if {[llength $near] == 0} {
+      continue
+    }
+    # Only a net with a wire or via inside a window: a long net whose box
+    # merely spans one keeps its wires.
+    set inside 0
+    $walker begin $wire
+    while {!$inside && [$walker next $shape]} {
+      foreach window $near {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {$inside} {
+      odb::dbWire_destroy $wire
+      dict set rerouted [$net getName] 1
+      incr count
+    }
   }
-  puts "windows freed: [llength $boxes] bins of $eco_window_bin um, nets routed again there: $count"
+  puts "windows freed: [llength $boxes] $kind, nets routed again there: $count"
 }
 
 # The start cells' names and places, for the record and the wires.
@@ -1010,7 +1097,9 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $touchable {
     $inst setDoNotTouch 0
   }
+  set port_blockages [port_wire_blockages]
   detailed_placement
+  remove_blockages $port_blockages
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
