@@ -58,12 +58,13 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*
 
 $(RELEASE_1_3_SLICE)/final/cqm_slice.odb $(RELEASE_1_3_SLICE)/final/cqm_slice.def $(RELEASE_1_3_SLICE)/final/cqm_slice.spef &: \
     build/cqm_slice/final/cqm_slice.odb build/cqm_slice/gpl/cqm_slice.chains $(RELEASE_1_3_SLICE)/eco/cqm_slice.patch \
-    $(call stamp,release-1-3-eco)
+    build/cqm_slice/views/cqm_slice.lef $(call stamp,release-1-3-eco)
 	@mkdir -p $(RELEASE_1_3_SLICE)/final
 	rm -rf $(RELEASE_1_3_SLICE)/final $(RELEASE_1_3_SLICE)/eco_place $(RELEASE_1_3_SLICE)/views \
 	  $(RELEASE_1_3_BUILD)/sims $(RELEASE_1_3_BUILD)/analysis
 	@mkdir -p $(RELEASE_1_3_SLICE)/final
 	LEVEL=cqm_slice START_DB=build/cqm_slice/final/cqm_slice.odb START_CHAINS=build/cqm_slice/gpl/cqm_slice.chains \
+	  START_ABSTRACT=build/cqm_slice/views/cqm_slice.lef \
 	  ECO_PATCH=$(RELEASE_1_3_SLICE)/eco/cqm_slice.patch ECO_BUILD=$(RELEASE_1_3_SLICE) LAYOUT_HOOK=$(LAYOUT_HOOK) \
 	  /usr/bin/time -f "cqm_slice functional_eco: %e s, %M KB" -o $(RELEASE_1_3_SLICE)/functional_eco.usage \
 	  $(LAYPNR) -log $(RELEASE_1_3_SLICE)/functional_eco.log flow/functional_eco.tcl
