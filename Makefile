@@ -140,7 +140,8 @@ ABSTRACT_FAULT_DIR := build/abstract_pins_fault
 check-slice-abstract: scripts/abstract_pins
 	scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_AFTER)
 
-# A rectangle moved by a track, and a missing abstract, must each fail.
+# A rectangle moved by a track, an obstruction in the open strip along the
+# bottom edge, and a missing abstract, must each fail.
 check-slice-abstract-fault: scripts/abstract_pins
 	rm -rf $(ABSTRACT_FAULT_DIR)
 	mkdir -p $(ABSTRACT_FAULT_DIR)
@@ -149,10 +150,15 @@ check-slice-abstract-fault: scripts/abstract_pins
 	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/moved.lef > $(ABSTRACT_FAULT_DIR)/moved.log; then \
 	  echo "check-slice-abstract passed a moved rectangle"; exit 1; fi
 	grep -q '^  bist_busy: 1 shapes gone, 1 new' $(ABSTRACT_FAULT_DIR)/moved.log
+	awk '$$1 == "OBS" {print; print "      LAYER M6 ;"; print "        RECT 17.468 0.128 19.804 0.160 ;"; next} 1' \
+	  $(ABSTRACT_BEFORE) > $(ABSTRACT_FAULT_DIR)/strip.lef
+	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/strip.lef > $(ABSTRACT_FAULT_DIR)/strip.log; then \
+	  echo "check-slice-abstract passed an obstruction outside the abstract's"; exit 1; fi
+	grep -q '^  obstruction on M6 at 17.468 0.128 19.804 0.160 lies outside' $(ABSTRACT_FAULT_DIR)/strip.log
 	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/none.lef > $(ABSTRACT_FAULT_DIR)/none.log; then \
 	  echo "check-slice-abstract passed a missing abstract"; exit 1; fi
 	grep -q '^FAIL abstract_pins: cannot read' $(ABSTRACT_FAULT_DIR)/none.log
-	@echo "check-slice-abstract fails as expected on a moved rectangle and on a missing abstract"
+	@echo "check-slice-abstract fails as expected on a moved rectangle, an obstruction outside and a missing abstract"
 
 .PHONY: check-slice-abstract check-slice-abstract-fault
 

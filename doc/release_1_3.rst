@@ -246,7 +246,13 @@ slice database (``build/cqm_slice/final``) in one scripted stage
    with a wire near a marker lose their wires and are routed again: near
    each marker's box widened by 1 um while at most 400 markers are left,
    else in each 5 um bin with a marker and 2 um round it. Port nets and the
-   clock tree keep their wires there too.
+   clock tree keep their wires there too. New wires stay under release 1.1's
+   abstract: its obstructions leave a strip of 0.3 um open along the bottom
+   and top edges on M3 to M6, and M6 above the SRAMs' row, where the top's
+   wires run, so routing obstructions cover those parts of each layer except
+   round the shapes that stay there. An ECO without them laid new M6 wires
+   in the bottom strip, which the top's routing and LVS checks read as
+   spacing faults and shorts against the top's own wires.
 #. On extracted wires, a repair round mends setup, hold and slew where the
    change needs it, again only on new cells and the nets into them, and the
    changed nets are routed again. Fill and supply connections are restored.
@@ -256,7 +262,13 @@ slice database (``build/cqm_slice/final``) in one scripted stage
 
 The slice's views and GDS are then written from the ECO's database, and the
 top's GDS is merged again with them (``make release-1-3-layout``). The top's
-own database, DEF and cells are release 1.1's.
+own database, DEF and cells are release 1.1's. ``make check-slice-abstract``
+(``scripts/abstract_pins``) compares the new abstract with release 1.1's:
+every pin must have the same shapes, and every obstruction on a metal or via
+layer must lie inside one of release 1.1's, since the top's wires run where
+that abstract left a layer open. ``make check-slice-abstract-fault`` shows it
+failing on a pin rectangle moved by a track, on an obstruction planted in
+the open strip along the bottom edge, and on a missing abstract.
 
 Clock leaves
 ------------

@@ -14,6 +14,7 @@ set eco_dir $build_dir/final
 file mkdir $eco_dir
 require_file $start_db
 require_file $patch_file
+require_file $::env(START_ABSTRACT)
 read_timing_views
 read_db $start_db
 read_constraints
@@ -1036,10 +1037,199 @@ proc fix_port_wires {type} {
   puts "port nets with $type wires: $count"
 }
 
+# The top was routed against release 1.1's abstract of the slice, whose
+# obstructions cover each routing layer only up to a margin round the edge
+# (and M6 only up to the SRAMs' row), so the top's wires may run there. New
+# wires must therefore stay under that abstract's largest obstruction of
+# each layer: routing obstructions cover the rest of the block, except round
+# the shapes that still lie there once the changed nets have lost their
+# wires (start wires, the ports' pins and the supplies), which the abstract
+# lists as small obstructions of their own. An
+# ECO without them laid wires in the bottom strip on M6 and shorted the
+# top's nets there.
+proc abstract_layer_boxes {lef} {
+  global dbu
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set inside 0
+  set layer ""
+  set largest [dict create]
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} [string map {";" " ; "} $line]]
+    if {[lindex $words 0] eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [lindex $words 0] eq "END"} {
+      set inside 0
+    } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {$inside && [lindex $words 0] eq "RECT"} {
+      if {[llength $words] != 6 || [lindex $words end] ne ";"} {
+        error "$lef: cannot read '$line'"
+      }
+      lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      set area [expr {wide($x1 - $x0) * ($y1 - $y0)}]
+      if {![dict exists $largest $layer] || $area > [lindex [dict get $largest $layer] 0]} {
+        dict set largest $layer [list $area $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  if {[dict size $largest] == 0} {
+    error "$lef has no obstruction"
+  }
+  return $largest
+}
+
+# The parts of a box left free, along one axis, by the intervals taken.
+proc free_intervals {low high taken} {
+  set free {}
+  set at $low
+  foreach interval [lsort -integer -index 0 $taken] {
+    lassign $interval from to
+    if {$from > $at} {
+      lappend free [list $at [expr {min($from, $high)}]]
+    }
+    set at [expr {max($at, $to)}]
+    if {$at >= $high} {
+      break
+    }
+  }
+  if {$at < $high} {
+    lappend free [list $at $high]
+  }
+  return $free
+}
+
+proc abstract_obstructions {lef} {
+  global block dbu eco_abstract_layers eco_obstruction_margin
+  set tech [[ord::get_db] getTech]
+  set margin [expr {int($eco_obstruction_margin * $dbu)}]
+  set die [$block getDieArea]
+  lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] dx0 dy0 dx1 dy1
+  set largest [abstract_layer_boxes $lef]
+  # Every shape of the block on each layer, start wires, pins and supplies.
+  set shapes [dict create]
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $walker begin [$net getWire]
+      while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+            dict lappend shapes [$layer getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        } else {
+          dict lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set obstructions {}
+  foreach name $eco_abstract_layers {
+    if {![dict exists $largest $name]} {
+      error "$lef has no obstruction on $name"
+    }
+    set layer [$tech findLayer $name]
+    lassign [dict get $largest $name] area ox0 oy0 ox1 oy1
+    # The strips outside the largest obstruction: below and above it across
+    # the die, beside it at its height. Each is cut round the shapes in it.
+    foreach region [list [list $dx0 $dy0 $dx1 $oy0 x] [list $dx0 $oy1 $dx1 $dy1 x] \
+                          [list $dx0 $oy0 $ox0 $oy1 y] [list $ox1 $oy0 $dx1 $oy1 y]] {
+      lassign $region rx0 ry0 rx1 ry1 axis
+      if {$rx1 <= $rx0 || $ry1 <= $ry0} {
+        continue
+      }
+      # The shapes in the region, widened by the margin, as intervals along
+      # the strip (a) and across it (b).
+      set boxes {}
+      if {[dict exists $shapes $name]} {
+        foreach box [dict get $shapes $name] {
+          lassign $box x0 y0 x1 y1
+          if {$x1 + $margin > $rx0 && $x0 - $margin < $rx1 && $y1 + $margin > $ry0 && $y0 - $margin < $ry1} {
+            set along [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+            set across [list [expr {$y0 - $margin}] [expr {$y1 + $margin}]]
+            if {$axis eq "y"} {
+              lassign [list $across $along] along across
+            }
+            lappend boxes [list $along $across]
+          }
+        }
+      }
+      if {$axis eq "x"} {
+        lassign [list $rx0 $rx1 $ry0 $ry1] a0 a1 b0 b1
+      } else {
+        lassign [list $ry0 $ry1 $rx0 $rx1] a0 a1 b0 b1
+      }
+      # The strip is blocked across its whole width between the shapes, and
+      # beside each run of shapes everywhere but on the shapes themselves.
+      set pieces {}
+      set free [free_intervals $a0 $a1 [lmap box $boxes {lindex $box 0}]]
+      foreach interval $free {
+        lappend pieces [list {*}$interval $b0 $b1]
+      }
+      foreach run [free_intervals $a0 $a1 [lmap interval $free {lindex $interval}]] {
+        lassign $run low high
+        set edges [list $low $high]
+        foreach box $boxes {
+          foreach edge [lindex $box 0] {
+            if {$edge > $low && $edge < $high} {
+              lappend edges $edge
+            }
+          }
+        }
+        set edges [lsort -integer -unique $edges]
+        foreach from [lrange $edges 0 end-1] to [lrange $edges 1 end] {
+          set across {}
+          foreach box $boxes {
+            lassign [lindex $box 0] f t
+            if {$t > $from && $f < $to} {
+              lappend across [lindex $box 1]
+            }
+          }
+          foreach interval [free_intervals $b0 $b1 $across] {
+            lappend pieces [list $from $to {*}$interval]
+          }
+        }
+      }
+      foreach piece $pieces {
+        lassign $piece f t u v
+        if {$axis eq "x"} {
+          lappend obstructions [odb::dbObstruction_create $block $layer $f $u $t $v]
+        } else {
+          lappend obstructions [odb::dbObstruction_create $block $layer $u $f $v $t]
+        }
+      }
+    }
+  }
+  puts "routing obstructions outside the start abstract's: [llength $obstructions]"
+  return $obstructions
+}
+
 set start_cells $cells_before
 set rerouted [dict create]
 fix_port_wires FIXED
 destroy_changed_wires
+set abstract_obstructions [abstract_obstructions $::env(START_ABSTRACT)]
 route_with_windows route
 
 # TIMING ON EXTRACTED WIRES
@@ -1157,6 +1347,9 @@ puts "cells added [llength $added], removed [llength $removed_cells], moved or r
 
 # FINAL DATABASE
 
+foreach obstruction $abstract_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 fix_port_wires ROUTED
 save_stage final
 write_verilog $eco_dir/$level.v

@@ -57,3 +57,9 @@ set eco_marker_margin 1.0
 # The ECO's router runs on 7 threads, beside another job's 8 on this
 # machine's 15 cores; pinned, so that the ECO repeats.
 set route_thread_count 7
+
+# New wires stay under release 1.1's abstract on the layers that it covers
+# only in part; the shapes that already lie outside it keep 0.1 um round
+# them free of the obstructions.
+set eco_abstract_layers {M3 M4 M5 M6}
+set eco_obstruction_margin 0.1
