@@ -887,7 +887,13 @@ proc check_route {round} {
 # A call that leaves violations is followed by further calls, which go on
 # from its wires, while each lowers the count.
 proc route_and_check {round} {
-  global eco_dir level route_thread_count thread_count eco_route_calls
+  global eco_dir level route_thread_count thread_count eco_route_calls abstract_obstructions
+  # The obstructions are cut again round the shapes that are left, since a
+  # window or a repair may have taken the wires that they were cut round.
+  foreach obstruction $abstract_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set abstract_obstructions [abstract_obstructions $::env(START_ABSTRACT)]
   global_route -end_incremental
   set_thread_count $route_thread_count
   detailed_route -output_drc $eco_dir/route_drc_$round.rpt -verbose 1
@@ -1229,7 +1235,7 @@ set start_cells $cells_before
 set rerouted [dict create]
 fix_port_wires FIXED
 destroy_changed_wires
-set abstract_obstructions [abstract_obstructions $::env(START_ABSTRACT)]
+set abstract_obstructions {}
 route_with_windows route
 
 # TIMING ON EXTRACTED WIRES
