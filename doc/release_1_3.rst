@@ -298,8 +298,9 @@ Sign-off
 patched RTL and testbench and the ECO's layout, and has a ``[frozen]`` table
 on release 1.1's final slice DEF that keeps the pins, the pin order, the
 outline, the placement and the clock tree. Its ``except`` list, written from
-the ECO's record, holds the 1,265 removed cells and the 256 new flops, which
-are new sinks of the clock tree. Its goals bound the cells added (at most
+the ECO's record, holds the 1,241 removed cells (the last ECO's) and the
+256 new flops and 16 new leaf buffers, which are new sinks of the clock
+tree. Its goals bound the cells added (at most
 4,800: 3,613 copied, 256 flops and up to a quarter of the copied cells in
 repair) and the nets routed again (at most 11,000: the 5,270 whose pins
 changed and those of the router's crowded windows).
@@ -307,30 +308,30 @@ changed and those of the router's crowded windows).
 top's own release 1.1 DEF. It has no ``[frozen]`` table, because with its
 layout unchanged the start would be its final DEF itself.
 
-The last ECO (runs/release_1_3.rst) passes equivalence with the resynthesized
-RTL, the RTL proof, the frozen check, routing, DRC, LVS, power, IR, the bench,
-coverage and the gate simulations. It fails three of the sign-off's checks
-and one of the project's own, so release 1.3 is not signed off:
+The last ECO (attempt 15 in runs/release_1_3.rst, on a working tree at
+commit ac287df) gives:
 
-- clocks: the leaves of the sweep's clock tree drive up to 24 flops and have
-  room for 174 more at 27, fewer than the 256 new ones. Taking leaves that
-  feed clock gates as well put new flops on leaves that arrive up to 93 ps
-  before the mean and gave 152 clock pins up to 160 ps of slew.
-- slack: hold at FF misses by up to 2.6 ps on port paths into the doorbell
-  buffer, whose wires the window routing moved. The ECO's own timer, with
-  the flow's constraints, read +5.1 ps on them.
-- flat timing across both levels (the project's own check) misses by 39.4 ps
-  on a chain's last flop, whose output now also feeds the new logic, to
-  ``scan_out`` in the functional mode, and by 8.1 ps on a path from one slice
-  through the top into another. The top was built against release 1.1's
-  slice views, so the top's own sign-off would see the same.
-- mutants: 25 of 30 caught, where 26 are needed. The age logic is one cell
-  a ring in the netlist, so a mutant spoils a single ring, and the stop runs
-  start timers on a handful of rings.
+- ``cqm_slice_1_3``: every check passes but the goal on cells added and the
+  record, which only a ``--record`` run writes: equivalence with the
+  resynthesized RTL, the RTL proof, the ``[frozen]`` check, clocks (slew
+  32.6 ps, port skew 26.3 ps), slack (setup +18.9 ps at SS, hold +1.1 ps at
+  FF), routing, DRC, LVS, power (34.52 mW), IR, and 28 of 30 mutants. Cells
+  added are 4,963 against the plan's 4,800, a goal that three attempts
+  missed and that stays pending: the repair at placement buffers the copied
+  nets, which synthesis leaves unbuffered, with 993 cells.
+- ``braintree_cqm_1_3``: LVS finds 3 shorts and routing finds shorts on M3,
+  all at the slices' bottom edge, between the top's wires and new slice
+  wires in the strip that release 1.1's abstract leaves open. The ECO's
+  routing obstructions keep the strips clear except within 0.1 um of the
+  shapes already there, since nearer obstructions read as spacing faults
+  against those shapes, and new M3 wires ran just above the ports' pins.
+  ``make check-slice-abstract`` fails on them too.
+- The project's checks on the ECO's netlists pass: the stop runs on the
+  slice's netlist, the four-state reset, BIST and shift simulations, flat
+  timing across both levels (func setup +14.5 ps at SS, hold +5.3 ps at FF;
+  shift hold +4.8 ps), shift IR (0.48% worst) and the SLVT share (6.2%).
 
-The next attempt should give the new flops leaf buffers of their own on the
-sweep's tree (the ``[frozen]`` clock tree check then lists them), take its hold
-margin from sign-off's reading of the port paths, keep the nets of the
-slice's ports out of the window routing, and hold every port's timing to
-release 1.1's views, so that the top needs no repair, and the stop runs
-should start a timer on every ring before a long stop.
+Release 1.3 is therefore not signed off. The next attempt should keep the
+strips wholly clear, by obstructions that meet the shapes there edge to edge
+with a spacing of the router's own for them, or by routing the changed nets
+with the strips' tracks taken out, and run the top's sign-off first.

@@ -102,102 +102,150 @@ Each attempt ran the whole ECO stage from release 1.1's database.
      - the new flops placed freely, as in 6, then clustered by place into 16
        groups of about 16, each on a new leaf buffer at its middle, on the
        parent net of the nearest start leaf
+     - clean route; setup +6.2 ps and hold +10.1 ps in the ECO's own
+       extraction. Sign-off (without ``--record``): clocks, slack (setup
+       +18.9 ps, hold +4.3 ps), equiv, frozen and mutants pass; structure
+       fails on an undriven pin of a dead cone that a kept dead gate read;
+       cells added 4,921 (at most 4,800) and nets routed again 11,236 (at
+       most 11,000). The window rounds had freed 466 port nets, whose new
+       wires changed 307 of the 1,177 pins of the slice's abstract, on which
+       the top's release 1.1 routes end
+   * - 10
+     - as 9, with the ports' nets held: their wires fixed while the router
+       works (dont_touch alone left the router free to move them, and 380
+       changed), windows never free them, and the 24 dead gates that read a
+       port's net kept and tied off; start cells locked through repairs
+     - stopped: 855 router violations after three window rounds, 126 of them
+       against the ports' fixed wires, some between a new flop placed under a
+       port's wire and that wire
+   * - 11
+     - as 10, with up to three router calls before each window
+     - stopped: 1,094 violations; a window round of 5 um bins freed 2,471
+       nets for 24 markers and the count rose again
+   * - 12
+     - as 11, with placement blockages over the ports' wires on M1 and M2
+       while new cells are placed, windows from a net's own wires rather
+       than its box, and five window rounds
+     - stopped: 590 violations; the windows of 5 um bins never took the
+       count below 588 in five rounds
+   * - 13
+     - as 12, with up to five router calls and the markers' own boxes,
+       widened by 1 um, as windows while at most 400 markers are left
+     - clean route (1,689, 301, 112, 89, 53, then 0 after one window of 562
+       nets); setup +8.8 ps, hold +9.3 ps in the ECO's own extraction, no
+       slew or load miss. Slice sign-off (without ``--record``): every check
+       but goals and record passes (setup +18.9 ps, hold +1.6 ps; clock slew
+       32.8 ps, port skew 28.9 ps; 28 of 30 mutants); cells added 5,018 (at
+       most 4,800); nets routed again 10,056. The abstract's pins were equal
+       to release 1.1's. The top's sign-off on it failed routing (9 spacing
+       and cut markers between the top's wires and the slices, all at the
+       slices' bottom edge) and LVS (4 shorts, each joining four of the top's
+       nets): the ECO had laid new M6 wires in the strip of 0.3 um along the
+       slice's bottom edge that release 1.1's abstract leaves open, where the
+       top's wires run. Its other checks passed, setup +7.4 ps and hold
+       +3.8 ps at the top
+   * - 14
+     - as 13, with routing obstructions on M3 to M6 outside the largest
+       obstruction of release 1.1's abstract, cut round the shapes already
+       there along the strip only, 0.1 um wide of them
+     - clean route, setup +11.3 ps, hold +7.6 ps in the ECO's own
+       extraction; cells added 4,945. The abstract check, now also on
+       obstructions, failed: 230 new obstructions in the strips, on M3 wires
+       that ran along the free columns above and below the ports' pins
+   * - 15
+     - as 14, with the obstructions cut round each shape in both directions
      - below
 
 Sign-off of the last ECO
 ========================
 
-One whole ``signoff run signoff/cqm_slice_1_3.toml --record`` on the ECO of
-attempt 6, with the configuration of the commit that adds this record. The
-top's configuration was not run.
+Whole ``signoff run`` of both 1.3 configurations, without ``--record``, on
+the ECO of attempt 15, made with the scripts of commit ac287df in this
+machine's build (release 1.1's slice DEF rebuilt from committed files, sha256
+beginning 1062f277, as in release 1.1), slice first.
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
+     - ``cqm_slice_1_3``
+     - ``braintree_cqm_1_3``
    * - lock, design, bench, coverage, gatesim, size, structure, equiv, rtl,
-       crossings, frozen, placement, macros, grid, routing, lvs, drc,
-       parasitics, corners, electrical, sdc, constrained, exceptions, power,
-       ir
+       crossings, placement, macros, grid, drc, parasitics, corners,
+       electrical, sdc, constrained, exceptions, power, ir, clocks, slack,
+       mutants
      - pass
-   * - clocks
-     - fail: slew up to 159.7 ps at TT on 152 new flops' clock pins (at most
-       60); port skew up to 92.8 ps at SS on 110 port registers (at most 50)
-   * - slack
-     - fail: hold at FF -2.0 ps (func) and -2.6 ps (shift), ``db_cons[13]``
-       to ``u_db_buffer.entry_q[1][21]``, 6 and 9 endpoints; setup passes
+     - pass (see routing and LVS)
    * - frozen
-     - pass: placement with 1,265 removed cells listed, clock tree with the
-       256 new flops and the dropped ``s2_running`` listed; pins, pin order
-       and outline unchanged
-   * - mutants
-     - fail: 25 of 30 caught (at least 26); in control 17 of 20
+     - pass: 1,241 removed cells and 272 new clock sinks (256 flops, 16 leaf
+       buffers) listed; pins, pin order, outline, placement and clock tree
+       otherwise unchanged
+     - not applicable: no table, the top's layout is release 1.1's
+   * - routing
+     - pass: no router marker
+     - fail: shorts on M3 between the top's wires and the slices, at the
+       slices' bottom edge
+   * - lvs
+     - pass
+     - fail: 3 shorts (``_13392_``, ``net20023``, ``net35139`` and
+       ``net9633``; ``_12689_``, ``net34259`` and the inside of
+       ``u_slice0``; ``net9993`` and the inside of ``u_slice2``)
    * - goals
-     - pass: cells added 4,712 (at most 4,800), removed 1,265, resized 10
-       (scan enable buffers), moved 0; nets routed again 10,330 (at most
-       11,000)
+     - open (pending): cells added 4,963 (at most 4,800); nets routed again
+       10,462 (at most 11,000); cells moved 0, resized 0
+     - pass
+   * - record
+     - error: no ``runs/signoff.csv`` row without a ``--record`` run
+     - error: the same
 
-Setup at SS is +11.2 ps and power 34.57 mW (33.48 in release 1.1), from the
-run's figures. The figures were not written to ``runs/signoff.csv``, because
-the run did not pass.
+Slice figures: setup at SS +18.9 ps, hold at FF +1.1 ps (shift) and +1.6 ps
+(func); clock slew 32.6 ps (at most 60), port skew 26.3 ps (at most 50);
+power 34.52 mW (33.48 in release 1.1); IR 0.31%; 28 of 30 mutants, 19 of 20
+in control. The ECO's own timer read setup +2.0 ps and hold +8.6 ps at the
+end of the stage.
 
-From the sign-off report::
+From the slice's report::
 
-    FAIL  slack        34 of 36 items passed, 167 s
-            fail hold/func/FF: -0.002006 ns (at least 0), db_cons[13] to u_db_buffer.entry_q[1][21]$_DFFE_PP_/D; 6 of 12315 endpoints miss
-    PASS  frozen       6 of 6 items passed, 194 s
-    PASS  equiv        6 of 6 items passed, 202 s
-    FAIL  clocks       5 of 10 items passed, 544 s
-            fail slew/func/TT: 159.72 ps (at most 60), u_mod_sweep.aged_map[70]$_SDFFE_PP0P_/CLK; 152 of 6033 pins over
+    SIGNOFF FAIL cqm_slice_1_3 (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
 
-The run of attempt 5's ECO, which hung each new flop on its sibling's own
-leaf, failed the same clock items (137.4 ps of slew, 54.8 ps of port skew),
-and its mutants caught 25 of 30 (at least 26 are needed). Four of the
-survivors lie in the age logic, which the top-level bench never ages over an
-epoch, so the 1.3 configuration adds the ``long_stop``, ``trickle`` and
-``epoch_edge`` runs to the slice's own bench for mutants and coverage. With
-them the score stayed at 25 of 30, and three mutants of the epoch (inverted,
-stuck at 0 for the ages, and the ageing term stuck at 1) survive in control
-too, although ``long_stop`` fails on a planted fault of the same kind in our
-own simulator. Run by hand in the sign-off's own build of the slice
-testbench, ``long_stop`` passes with each of those three mutants. Each
-mutant changes one cell of the synthesized netlist, and the age logic is
-synthesized as one cell for each of the 256 rings, so a mutant spoils the age
-of a single ring, while ``long_stop``, ``trickle`` and ``epoch_edge`` start
-timers on a handful of rings only. The runs need trials that start a timer
-on every ring before a long stop; until then these mutants survive, and the
-slice's score misses by one.
+From the top's report::
+
+    FAIL  lvs          6 of 7 items passed, 457 s
+            fail shorts: 3 shorts: _13392_ to net20023 to net35139 to net9633, _12689_ to net34259 to the inside of u_slice0, net9993 to the inside of u_slice2
 
 The project's checks on the ECO's netlists
 ==========================================
 
-``make release-1-3-checks`` on the same ECO:
+The steps of ``make release-1-3-checks``, run one by one on the same ECO:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - ``long_stop``, ``trickle``, ``epoch_edge`` on the patched RTL
-     - pass: latest 273 of 277, 99 of 281 and 77 of 281 counted cycles
-   * - the same on the ECO's slice netlist
-     - pass, with the same figures
-   * - the same with the planted fault, and on release 1.1's RTL
-     - each fails, with no timer interrupt within the bound
-   * - four-state reset simulation, RTL and netlists
-     - pass: 8 control outputs known through 2,657 core cycles
-   * - BIST of the 15 SRAMs on the netlists
+   * - ``long_stop``, ``trickle``, ``epoch_edge`` on the ECO's slice netlist
      - pass
-   * - scan shift through every chain
-     - pass: slice 19 chains of 309 to 318 flops; block 107 chains of 307 to
-       318
+   * - four-state reset, BIST of the 15 SRAMs, scan shift through every
+       chain of the slice and of the block, on the netlists
+     - pass
    * - flat timing across both levels
-     - fail: functional setup at SS -39.4 ps (23 endpoints, from
-       ``u_slice2/u_mod_sweep.running_map[241]`` to ``scan_out[78]``) and
-       -8.1 ps top to slice; hold at FF +1.9 ps
-   * - shift IR, SLVT share, IR added
-     - not run: ``make`` stopped at the flat timing's failure
+     - pass: func setup +14.5 ps at SS
+       (``u_slice0/u_mod_sweep.running_map[169]`` to
+       ``u_slice0/u_ring_pipe.irq_count_q[4]``), hold +5.3 ps at FF; shift
+       hold +4.8 ps at FF
+   * - shift IR, SLVT share
+     - pass: 0.48% worst (window A, VSS); SLVT 6.2% of cells
+   * - ``check-slice-abstract``
+     - fail: the pins equal release 1.1's, but 105 obstructions lie outside
+       release 1.1's, the new M3 wires that short the top's nets
+   * - ``check-slice-abstract-fault``
+     - pass: fails on a moved pin rectangle, on an obstruction planted in the
+       bottom strip and on a missing abstract
+
+The stop runs on the patched RTL, on its planted fault and on release 1.1's
+RTL read no layout; they ran in the same build before this ECO and gave the
+results of the earlier records: pass on the patched RTL, fail on the fault
+and on release 1.1's RTL.
 
 Room on the clock tree
 ======================

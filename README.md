@@ -19,12 +19,18 @@ functional ECO ([doc/release_1_3.rst](doc/release_1_3.rst),
 [runs/release_1_3.rst](runs/release_1_3.rst)). The RTL change, its two
 reviews, the directed stop runs (which fail on release 1.1's RTL and pass on
 the patched RTL and the ECO's netlist), the ECO stage and both levels' 1.3
-sign-off configurations are in; the ECO's slice passes equivalence with the
-resynthesized RTL, the RTL proof and the `[frozen]` check against release
-1.1's database, but its sign-off still fails on the new flops' clock slew and
-port skew, on 2.6 ps of hold at FF and on one mutant, and the top has not been signed off
-against the new slice (open, below). Those figures come from runs on a
-working tree at commit 4fe718c plus the records after it, not from a
+sign-off configurations are in. On the last ECO (attempt 15 of the release
+1.3 record) the slice's whole sign-off passes every check but the goal on
+cells added (4,963 against the plan's 4,800, pending, three attempts missed
+it) and the record, which only the clean-checkout run writes: equivalence
+with the resynthesized RTL, the RTL proof, the `[frozen]` check against
+release 1.1's database, clocks, slack (setup +18.9 ps, hold +1.1 ps), 28 of
+30 mutants. Flat timing across both levels passes (func setup +14.5 ps, hold
++5.3 ps; shift hold +4.8 ps). The top's sign-off against the new slice fails
+on LVS and routing: new slice wires in the 0.3 um strip along the slice's
+bottom edge, which release 1.1's abstract leaves open and where the top's
+wires reach the slice's pins, short three of the top's nets (open, below).
+Those figures come from runs on a working tree at commit ac287df, not from a
 clean-checkout release run.
 
 Release 1.2 has release
@@ -143,29 +149,23 @@ Open, and known weaknesses:
   passed, which a stall or quiesce of about 2^15 ticks (33 ms at the reset
   value of `TIMER_TICK`) or a slow trickle of stalls breaks (DR-31, DR-36).
   Release 1.3's RTL removes that limit and its ECO'd slice is proven equal to
-  it, but the whole sign-off of `cqm_slice_1_3` fails on three items, and
-  `braintree_cqm_1_3` has not been run:
-  - clocks: the new flops hang on existing leaves of the sweep's clock tree,
-    which have room for only 174 more flops at their cluster size; with
-    leaves that feed clock gates taken too, 152 clock pins see up to 160 ps
-    of slew at TT (limit 60) and 110 port registers arrive up to 93 ps from
-    the mean (limit 50);
-  - slack: hold at FF misses by up to 2.6 ps on 9 port paths
-    (`db_cons[13]` into the doorbell buffer), whose wires the ECO's window
-    routing moved; the ECO's own timer read +5.1 ps;
-  - flat timing across the levels misses by 39.4 ps on a scan chain's last
-    flop (`running_map[241]` to `scan_out`, in the functional mode) and by
-    8.1 ps on a slice-to-slice path through the top, because the slice's
-    ports are slower than in release 1.1's views, which the top was built
-    against.
-  - mutants: 25 of 30 caught, one short, because the stop runs start timers
-    on a handful of rings and a mutant spoils the age logic of one ring.
-  The next attempt plans its own leaf buffers for the new flops (an
-  experiment with existing flop leaves at up to 30 sinks and a hold margin of
-  10 ps passed slack but reached 200 ps of clock slew), a hold margin of
-  10 ps, port budgets held
-  to release 1.1's views, and stop trials on every ring
-  ([runs/release_1_3.rst](runs/release_1_3.rst)).
+  it, but on the last ECO (runs on a working tree at commit ac287df, not
+  recorded):
+  - `braintree_cqm_1_3` fails LVS (3 shorts) and routing (shorts on M3 at
+    the slices' bottom edge): the ECO's router keeps new wires out of the
+    strips that release 1.1's abstract leaves open, by routing obstructions,
+    but the obstructions leave 0.1 um free round each shape already there,
+    since the router reads a nearer obstruction as a spacing fault against
+    that shape, and new M3 wires ran just above the ports' pins, where the
+    top's wires end. `make check-slice-abstract` fails on the same wires (105
+    obstructions outside release 1.1's).
+  - `cqm_slice_1_3` misses its goal on cells added (4,963 against 4,800,
+    pending): the repair at placement buffers the copied nets, which
+    synthesis leaves unbuffered, with 993 cells, and three attempts missed.
+  The next attempt should keep the strips clear by obstructions that meet
+  the shapes there edge to edge, with a spacing of the router's own for
+  them, or route the changed nets with the strips' tracks taken out, and
+  then run the top's sign-off before anything else.
 - The clean-checkout `make signoff` of release 1.3, its release runs, its
   hand-off and `make check-pins` against release 1.1's hand-off LEF have not
   been run.
