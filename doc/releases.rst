@@ -211,6 +211,10 @@ Release 1.3, under way
 ======================
 
 Release 1.3, the timer bound for stalls and quiesce of any length, is not a
-release yet: its slice ECO fails three sign-off checks and its top has not
-been signed off. The runs so far are in the run record Release 1.3, and no
-commit is listed above until a clean-checkout run signs both levels off.
+release yet. On its last ECO (a working tree at commit ac287df, not a
+clean-checkout run) the slice's sign-off passes every check but the goal on
+cells added, which stays pending, and flat timing across both levels passes,
+but the top's sign-off against the new slice fails LVS and routing on new
+slice wires at the slices' bottom edge. The runs so far are in the run
+record Release 1.3, and no commit is listed above until a clean-checkout run
+signs both levels off.
