@@ -319,8 +319,8 @@ commit ac287df) gives:
   added are 4,963 against the plan's 4,800, a goal that three attempts
   missed and that stays pending: the repair at placement buffers the copied
   nets, which synthesis leaves unbuffered, with 993 cells.
-- ``braintree_cqm_1_3``: LVS finds 3 shorts and routing finds shorts on M3,
-  all at the slices' bottom edge, between the top's wires and new slice
+- ``braintree_cqm_1_3``: LVS finds 3 shorts and routing 16 markers on M3,
+  V4 and M5, all within 0.4 um of the slices' bottom edge, between the top's wires and new slice
   wires in the strip that release 1.1's abstract leaves open. The ECO's
   routing obstructions keep the strips clear except within 0.1 um of the
   shapes already there, since nearer obstructions read as spacing faults

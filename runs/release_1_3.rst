@@ -183,8 +183,9 @@ beginning 1062f277, as in release 1.1), slice first.
      - not applicable: no table, the top's layout is release 1.1's
    * - routing
      - pass: no router marker
-     - fail: shorts on M3 between the top's wires and the slices, at the
-       slices' bottom edge
+     - fail: 16 markers between the top's wires and the slices, all within
+       0.4 um of the slices' bottom edge (end-of-line and cut spacing on M3,
+       V4 and M5, and the shorts that LVS finds)
    * - lvs
      - pass
      - fail: 3 shorts (``_13392_``, ``net20023``, ``net35139`` and
@@ -208,10 +209,16 @@ From the slice's report::
 
     SIGNOFF FAIL cqm_slice_1_3 (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
 
+Top figures: setup at SS +10.8 ps, hold at FF +3.8 ps (release 1.2:
++46.6 and +3.8), power 189.66 mW (185.34), IR 1.53% (1.49%).
+
 From the top's report::
 
     FAIL  lvs          6 of 7 items passed, 457 s
             fail shorts: 3 shorts: _13392_ to net20023 to net35139 to net9633, _12689_ to net34259 to the inside of u_slice0, net9993 to the inside of u_slice2
+    SIGNOFF FAIL braintree_cqm_1_3 (not signed off): 26 passed; failed: routing, lvs, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+``levels`` fails because the slice's own run did not pass (its record).
 
 The project's checks on the ECO's netlists
 ==========================================

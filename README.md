@@ -151,8 +151,9 @@ Open, and known weaknesses:
   Release 1.3's RTL removes that limit and its ECO'd slice is proven equal to
   it, but on the last ECO (runs on a working tree at commit ac287df, not
   recorded):
-  - `braintree_cqm_1_3` fails LVS (3 shorts) and routing (shorts on M3 at
-    the slices' bottom edge): the ECO's router keeps new wires out of the
+  - `braintree_cqm_1_3` fails LVS (3 shorts) and routing (16 markers on M3,
+    V4 and M5 within 0.4 um of the slices' bottom edge); its other checks
+    pass, setup +10.8 ps and hold +3.8 ps. The ECO's router keeps new wires out of the
     strips that release 1.1's abstract leaves open, by routing obstructions,
     but the obstructions leave 0.1 um free round each shape already there,
     since the router reads a nearer obstruction as a spacing fault against
