@@ -308,28 +308,30 @@ changed and those of the router's crowded windows).
 top's own release 1.1 DEF. It has no ``[frozen]`` table, because with its
 layout unchanged the start would be its final DEF itself.
 
-The last ECO (attempt 15 in runs/release_1_3.rst, on a working tree at
-commit ac287df) gives:
+The last ECO (attempt 16 in runs/release_1_3.rst, on a working tree at
+commit 6034670) gives:
 
 - ``cqm_slice_1_3``: every check passes but the goal on cells added and the
   record, which only a ``--record`` run writes: equivalence with the
   resynthesized RTL, the RTL proof, the ``[frozen]`` check, clocks (slew
-  32.6 ps, port skew 26.3 ps), slack (setup +18.9 ps at SS, hold +1.1 ps at
-  FF), routing, DRC, LVS, power (34.52 mW), IR, and 28 of 30 mutants. Cells
-  added are 4,963 against the plan's 4,800, a goal that three attempts
-  missed and that stays pending: the repair at placement buffers the copied
-  nets, which synthesis leaves unbuffered, with 993 cells.
-- ``braintree_cqm_1_3``: LVS finds 3 shorts and routing 16 markers on M3,
-  V4 and M5, all within 0.4 um of the slices' bottom edge, between the top's wires and new slice
-  wires in the strip that release 1.1's abstract leaves open. The ECO's
-  routing obstructions keep the strips clear except within 0.1 um of the
-  shapes already there, since nearer obstructions read as spacing faults
-  against those shapes, and new M3 wires ran just above the ports' pins.
-  ``make check-slice-abstract`` fails on them too.
+  32.2 ps, port skew 28.8 ps), slack (setup +19.3 ps at SS, hold +0.1 ps at
+  FF), routing, DRC, LVS, power (34.53 mW), IR, and 28 of 30 mutants. Cells
+  added are 4,996 against the plan's 4,800, a goal that every attempt since
+  the clock fix missed and that stays pending: the repair buffers the copied
+  nets, which synthesis leaves unbuffered, with 727 cells at placement and
+  about 300 more after routing.
+- ``braintree_cqm_1_3``: LVS finds 4 shorts and routing 55 markers on M3,
+  V3, M4 and M5, all within 0.4 um of the slices' bottom edge, between the
+  top's wires and new slice wires in the strip that release 1.1's abstract
+  leaves open. The ECO's routing obstructions keep the strips clear except
+  within 0.1 um of the shapes already there, since nearer obstructions read
+  as spacing faults against those shapes. ``make check-slice-abstract``
+  fails on the same wires. Its other checks pass: setup +11.6 ps, hold
+  +3.8 ps.
 - The project's checks on the ECO's netlists pass: the stop runs on the
   slice's netlist, the four-state reset, BIST and shift simulations, flat
-  timing across both levels (func setup +14.5 ps at SS, hold +5.3 ps at FF;
-  shift hold +4.8 ps), shift IR (0.48% worst) and the SLVT share (6.2%).
+  timing across both levels (func setup +10.5 ps at SS, hold +1.4 ps at FF;
+  shift hold +4.8 ps), shift IR (0.48% worst) and the SLVT share (5.8%).
 
 Release 1.3 is therefore not signed off. The next attempt should keep the
 strips wholly clear, by obstructions that meet the shapes there edge to edge

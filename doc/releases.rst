@@ -211,7 +211,7 @@ Release 1.3, under way
 ======================
 
 Release 1.3, the timer bound for stalls and quiesce of any length, is not a
-release yet. On its last ECO (a working tree at commit ac287df, not a
+release yet. On its last ECO (a working tree at commit 6034670, not a
 clean-checkout run) the slice's sign-off passes every check but the goal on
 cells added, which stays pending, and flat timing across both levels passes,
 but the top's sign-off against the new slice fails LVS and routing on new

@@ -154,13 +154,30 @@ Each attempt ran the whole ECO stage from release 1.1's database.
        that ran along the free columns above and below the ports' pins
    * - 15
      - as 14, with the obstructions cut round each shape in both directions
-     - below
+     - clean route, setup +2.0 ps and hold +8.6 ps in the ECO's own
+       extraction; cells added 4,963. The abstract check failed on 105
+       obstructions in the bottom strip, new M3 wires above the ports' pins,
+       where the obstructions had been cut round wires that window rounds
+       later took. Slice sign-off: all but the goal on cells added and the
+       record (setup +18.9 ps, hold +1.1 ps); top sign-off: LVS 3 shorts and
+       routing markers in 8 rules, all at the slices' bottom edge, setup
+       +10.8 ps, hold +3.8 ps; flat timing passed (func setup +14.5 ps, hold
+       +5.3 ps; shift hold +4.8 ps)
+   * - 16
+     - as 15, with the obstructions cut again before each router call
+     - clean route, setup +11.2 ps and hold +5.1 ps in the ECO's own
+       extraction; cells added 4,996. Sign-off below. The abstract check
+       still failed, on
+       163 obstructions, new M3 wires from 0.18 um up through the strip.
+       By the cutting rule (not traced wire by wire), the 0.1 um left free
+       beside a kept wire that crosses the strip leaves the neighbouring
+       tracks open over the strip's whole height
 
 Sign-off of the last ECO
 ========================
 
 Whole ``signoff run`` of both 1.3 configurations, without ``--record``, on
-the ECO of attempt 15, made with the scripts of commit ac287df in this
+the ECO of attempt 16, made with the scripts of commit 6034670 in this
 machine's build (release 1.1's slice DEF rebuilt from committed files, sha256
 beginning 1062f277, as in release 1.1), slice first.
 
@@ -175,7 +192,7 @@ beginning 1062f277, as in release 1.1), slice first.
        electrical, sdc, constrained, exceptions, power, ir, clocks, slack,
        mutants
      - pass
-     - pass (see routing and LVS)
+     - pass
    * - frozen
      - pass: 1,241 removed cells and 272 new clock sinks (256 flops, 16 leaf
        buffers) listed; pins, pin order, outline, placement and clock tree
@@ -183,42 +200,36 @@ beginning 1062f277, as in release 1.1), slice first.
      - not applicable: no table, the top's layout is release 1.1's
    * - routing
      - pass: no router marker
-     - fail: 16 markers between the top's wires and the slices, all within
-       0.4 um of the slices' bottom edge (end-of-line and cut spacing on M3,
-       V4 and M5, and the shorts that LVS finds)
+     - fail: 55 markers in 10 rules (end-of-line and cut spacing and cut
+       shorts on M3, V3, M4 and M5), all between the top's wires and the
+       slices within 0.4 um of the slices' bottom edge
    * - lvs
      - pass
-     - fail: 3 shorts (``_13392_``, ``net20023``, ``net35139`` and
-       ``net9633``; ``_12689_``, ``net34259`` and the inside of
-       ``u_slice0``; ``net9993`` and the inside of ``u_slice2``)
+     - fail: 4 shorts, each joining top nets, one of them to the inside of
+       ``u_slice3``
+   * - levels
+     - not applicable
+     - fail: the slice's own run did not pass (its record)
    * - goals
-     - open (pending): cells added 4,963 (at most 4,800); nets routed again
-       10,462 (at most 11,000); cells moved 0, resized 0
+     - open (pending): cells added 4,996 (at most 4,800); nets routed again
+       10,383 (at most 11,000); cells moved 0, resized 0
      - pass
    * - record
      - error: no ``runs/signoff.csv`` row without a ``--record`` run
      - error: the same
 
-Slice figures: setup at SS +18.9 ps, hold at FF +1.1 ps (shift) and +1.6 ps
-(func); clock slew 32.6 ps (at most 60), port skew 26.3 ps (at most 50);
-power 34.52 mW (33.48 in release 1.1); IR 0.31%; 28 of 30 mutants, 19 of 20
-in control. The ECO's own timer read setup +2.0 ps and hold +8.6 ps at the
-end of the stage.
+Slice figures: setup at SS +19.3 ps, hold at FF +0.1 ps (shift) and +0.6 ps
+(func); clock slew 32.2 ps (at most 60), port skew 28.8 ps (at most 50);
+power 34.53 mW (33.48 in release 1.1); IR 0.31%; 28 of 30 mutants, 19 of 20
+in control. Top figures: setup at SS +11.6 ps, hold at FF +3.8 ps (release
+1.2: +46.6 and +3.8), power 189.70 mW (185.34), IR 1.53% (1.49%).
 
-From the slice's report::
+From the reports::
 
     SIGNOFF FAIL cqm_slice_1_3 (not signed off): 28 passed; failed: record; open: goals; not applicable: antenna, rebuilt, levels, faults
-
-Top figures: setup at SS +10.8 ps, hold at FF +3.8 ps (release 1.2:
-+46.6 and +3.8), power 189.66 mW (185.34), IR 1.53% (1.49%).
-
-From the top's report::
-
-    FAIL  lvs          6 of 7 items passed, 457 s
-            fail shorts: 3 shorts: _13392_ to net20023 to net35139 to net9633, _12689_ to net34259 to the inside of u_slice0, net9993 to the inside of u_slice2
+    FAIL  lvs          6 of 7 items passed, 366 s
+            fail shorts: 4 shorts: _11082_ to _11735_ to _11737_ to _13613_, _11015_ to _13224_ to _13392_ to net20023, _11770_ to _12455_ to net35933 to the inside of u_slice3, _09637_ to _10295_ to net7416 to net9037
     SIGNOFF FAIL braintree_cqm_1_3 (not signed off): 26 passed; failed: routing, lvs, levels, record; not applicable: frozen, antenna, rebuilt, faults
-
-``levels`` fails because the slice's own run did not pass (its record).
 
 The project's checks on the ECO's netlists
 ==========================================
@@ -233,26 +244,25 @@ The steps of ``make release-1-3-checks``, run one by one on the same ECO:
    * - ``long_stop``, ``trickle``, ``epoch_edge`` on the ECO's slice netlist
      - pass
    * - four-state reset, BIST of the 15 SRAMs, scan shift through every
-       chain of the slice and of the block, on the netlists
+       chain of the slice (19 chains of 309 to 318 flops) and of the block
+       (107 chains of 307 to 318), on the netlists
      - pass
    * - flat timing across both levels
-     - pass: func setup +14.5 ps at SS
-       (``u_slice0/u_mod_sweep.running_map[169]`` to
-       ``u_slice0/u_ring_pipe.irq_count_q[4]``), hold +5.3 ps at FF; shift
-       hold +4.8 ps at FF
+     - pass: func setup +10.5 ps at SS, hold +1.4 ps at FF; shift hold
+       +4.8 ps at FF
    * - shift IR, SLVT share
-     - pass: 0.48% worst (window A, VSS); SLVT 6.2% of cells
+     - pass: 0.48% worst (window A, VSS); SLVT 5.8% of cells
    * - ``check-slice-abstract``
-     - fail: the pins equal release 1.1's, but 105 obstructions lie outside
-       release 1.1's, the new M3 wires that short the top's nets
+     - fail: the pins equal release 1.1's, but 163 obstructions lie outside
+       release 1.1's, the new M3 wires in the bottom strip
    * - ``check-slice-abstract-fault``
      - pass: fails on a moved pin rectangle, on an obstruction planted in the
        bottom strip and on a missing abstract
 
 The stop runs on the patched RTL, on its planted fault and on release 1.1's
-RTL read no layout; they ran in the same build before this ECO and gave the
-results of the earlier records: pass on the patched RTL, fail on the fault
-and on release 1.1's RTL.
+RTL read no layout; they ran in the same build before these ECOs and gave
+the results of the earlier records: pass on the patched RTL, fail on the
+fault and on release 1.1's RTL.
 
 Room on the clock tree
 ======================

@@ -19,19 +19,19 @@ functional ECO ([doc/release_1_3.rst](doc/release_1_3.rst),
 [runs/release_1_3.rst](runs/release_1_3.rst)). The RTL change, its two
 reviews, the directed stop runs (which fail on release 1.1's RTL and pass on
 the patched RTL and the ECO's netlist), the ECO stage and both levels' 1.3
-sign-off configurations are in. On the last ECO (attempt 15 of the release
+sign-off configurations are in. On the last ECO (attempt 16 of the release
 1.3 record) the slice's whole sign-off passes every check but the goal on
-cells added (4,963 against the plan's 4,800, pending, three attempts missed
-it) and the record, which only the clean-checkout run writes: equivalence
-with the resynthesized RTL, the RTL proof, the `[frozen]` check against
-release 1.1's database, clocks, slack (setup +18.9 ps, hold +1.1 ps), 28 of
-30 mutants. Flat timing across both levels passes (func setup +14.5 ps, hold
-+5.3 ps; shift hold +4.8 ps). The top's sign-off against the new slice fails
-on LVS and routing: new slice wires in the 0.3 um strip along the slice's
-bottom edge, which release 1.1's abstract leaves open and where the top's
-wires reach the slice's pins, short three of the top's nets (open, below).
-Those figures come from runs on a working tree at commit ac287df, not from a
-clean-checkout release run.
+cells added (4,996 against the plan's 4,800, pending, missed by every
+attempt since the clock fix) and the record, which only the clean-checkout
+run writes: equivalence with the resynthesized RTL, the RTL proof, the
+`[frozen]` check against release 1.1's database, clocks, slack (setup
++19.3 ps, hold +0.1 ps), 28 of 30 mutants. Flat timing across both levels
+passes (func setup +10.5 ps, hold +1.4 ps; shift hold +4.8 ps). The top's
+sign-off against the new slice fails on LVS and routing: new slice wires in
+the 0.3 um strip along the slice's bottom edge, which release 1.1's abstract
+leaves open and where the top's wires reach the slice's pins, short four
+groups of the top's nets (open, below). Those figures come from runs on a
+working tree at commit 6034670, not from a clean-checkout release run.
 
 Release 1.2 has release
 1.1's RTL, netlists and layouts, and withdraws the timer bound's exception for
@@ -108,6 +108,27 @@ slice's `wr_pop`, now `u_slice0/wr_pop`, whose setup in the view fell from
 208 to 141 ps because the slice's own path behind that pin holds fewer hold
 buffers. The path meets by 46.6 ps, against 8.1 ps in release 1.0.
 
+### Release 1.3, not signed off
+
+Release 1.3's last ECO beside release 1.2, from whole sign-off runs without
+`--record` and the project's checks on a working tree at commit 6034670
+([runs/release_1_3.rst](runs/release_1_3.rst), Sign-off of the last ECO):
+
+| target | limit | release 1.3, last ECO (6034670, working tree) | release 1.2 (6e1b8af) |
+|---|---|---|---|
+| Timer bound | no limit on the length of a stall or quiesce | holds through stops of 32,700 to 140,000 cycles (`long_stop`, `trickle`, `epoch_edge` on the patched RTL and the ECO's slice netlist; each fails on release 1.1's RTL and on a planted fault) | needs stops under 2^15 ticks |
+| Slice sign-off | SIGNOFF PASS | not passed: 28 checks pass; goal on cells added open (4,996, at most 4,800); no record | PASS |
+| Top sign-off | SIGNOFF PASS | fails LVS (4 shorts) and routing (55 markers) at the slices' bottom edge; 26 checks pass | PASS |
+| Setup at SS | slack at least 0 | slice +19.3 ps; top +11.6 ps | slice +48.8 ps; top +46.6 ps |
+| Hold at FF | slack at least 0 | slice +0.1 ps; top +3.8 ps | slice +5.6 ps; top +3.8 ps |
+| Flat timing | slack at least 0 | func setup +10.5 ps, hold +1.4 ps; shift hold +4.8 ps | func +33.9 and +5.6 ps; shift hold +4.5 ps |
+| Power at the workload | report | slice 34.53 mW; top 189.70 mW (estimates) | 33.48 mW; 185.34 mW |
+| Static IR | top 2.0%, slice 0.4% | top 1.53%, slice 0.31%; shift 0.48% | 1.49%, 0.31%; shift 0.45% |
+| SLVT share | at most 35% | 5.8% | 4.3% |
+| Scan chains | at most 320, within 10% | slice 19 chains of 309 to 318; block 107 chains of 307 to 318, all flushed | slice 304 to 305 |
+| Mutants | sign-off `mutants` | pass: slice 28 of 30 | pass |
+| Slice abstract against release 1.1's | pins equal, no new obstruction | pins equal; 163 obstructions outside release 1.1's (`make check-slice-abstract` fails) | unchanged |
+
 ## Frozen RTL and outline
 
 The RTL is frozen as of commit 465dfa2; the outline for the die-area goal is
@@ -149,20 +170,22 @@ Open, and known weaknesses:
   passed, which a stall or quiesce of about 2^15 ticks (33 ms at the reset
   value of `TIMER_TICK`) or a slow trickle of stalls breaks (DR-31, DR-36).
   Release 1.3's RTL removes that limit and its ECO'd slice is proven equal to
-  it, but on the last ECO (runs on a working tree at commit ac287df, not
+  it, but on the last ECO (runs on a working tree at commit 6034670, not
   recorded):
-  - `braintree_cqm_1_3` fails LVS (3 shorts) and routing (16 markers on M3,
-    V4 and M5 within 0.4 um of the slices' bottom edge); its other checks
-    pass, setup +10.8 ps and hold +3.8 ps. The ECO's router keeps new wires out of the
-    strips that release 1.1's abstract leaves open, by routing obstructions,
-    but the obstructions leave 0.1 um free round each shape already there,
-    since the router reads a nearer obstruction as a spacing fault against
-    that shape, and new M3 wires ran just above the ports' pins, where the
-    top's wires end. `make check-slice-abstract` fails on the same wires (105
-    obstructions outside release 1.1's).
-  - `cqm_slice_1_3` misses its goal on cells added (4,963 against 4,800,
-    pending): the repair at placement buffers the copied nets, which
-    synthesis leaves unbuffered, with 993 cells, and three attempts missed.
+  - `braintree_cqm_1_3` fails LVS (4 shorts) and routing (55 markers on M3,
+    V3, M4 and M5 within 0.4 um of the slices' bottom edge); its other
+    checks pass, setup +11.6 ps and hold +3.8 ps. The ECO's router keeps new
+    wires out of the strips that release 1.1's abstract leaves open, by
+    routing obstructions, but the obstructions leave 0.1 um free round each
+    shape already there, since the router reads a nearer obstruction as a
+    spacing fault against that shape, and new wires ran through the strip
+    there, where the top's wires end on the pins. `make check-slice-abstract`
+    fails on the same wires (163 obstructions outside release 1.1's).
+  - `cqm_slice_1_3` misses its goal on cells added (4,996 against 4,800,
+    pending): the repair buffers the copied nets, which synthesis leaves
+    unbuffered, with 727 cells at placement, and about 300 more after
+    routing; every attempt since the clock fix missed it. Its hold at FF is
+    +0.1 ps.
   The next attempt should keep the strips clear by obstructions that meet
   the shapes there edge to edge, with a spacing of the router's own for
   them, or route the changed nets with the strips' tracks taken out, and
@@ -218,8 +241,8 @@ netlist against the RTL, the early constraint checks of both levels and the
 floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
 sign-off run beside it. With release 1.3's checks added, `.ci/run` passed in
-15.2 minutes from a clean clone of commit 287f912, with an empty home folder
-and nothing beside it; the commits after it change only records and
+9.1 minutes from a clean clone of commit fc50832, with an empty home folder
+and an ECO run beside it; the commits after it change only records and
 documents.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
