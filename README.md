@@ -126,7 +126,7 @@ Release 1.3's last ECO beside release 1.2, from whole sign-off runs without
 | Static IR | top 2.0%, slice 0.4% | top 1.53%, slice 0.31%; shift 0.48% | 1.49%, 0.31%; shift 0.45% |
 | SLVT share | at most 35% | 5.8% | 4.3% |
 | Scan chains | at most 320, within 10% | slice 19 chains of 309 to 318; block 107 chains of 307 to 318, all flushed | slice 304 to 305 |
-| Mutants | sign-off `mutants` | pass: slice 28 of 30 | pass |
+| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30, 19 of 20 in control, with its own bench and the stop runs | slice 29 and 19 with its own bench |
 | Slice abstract against release 1.1's | pins equal, no new obstruction | pins equal; 163 obstructions outside release 1.1's (`make check-slice-abstract` fails) | unchanged |
 
 ## Frozen RTL and outline
