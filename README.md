@@ -241,9 +241,8 @@ netlist against the RTL, the early constraint checks of both levels and the
 floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
 sign-off run beside it. With release 1.3's checks added, `.ci/run` passed in
-9.1 minutes from a clean clone of commit fc50832, with an empty home folder
-and an ECO run beside it; the commits after it change only records and
-documents.
+9.0 minutes from a clean clone of commit 8c77a08, with an empty home folder
+and nothing beside it; the commits after it change only this paragraph.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first), then on the release 1.2 configurations, which take the same
