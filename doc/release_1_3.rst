@@ -333,7 +333,11 @@ commit 6034670) gives:
   timing across both levels (func setup +10.5 ps at SS, hold +1.4 ps at FF;
   shift hold +4.8 ps), shift IR (0.48% worst) and the SLVT share (5.8%).
 
-Release 1.3 is therefore not signed off. The next attempt should keep the
-strips wholly clear, by obstructions that meet the shapes there edge to edge
-with a spacing of the router's own for them, or by routing the changed nets
-with the strips' tracks taken out, and run the top's sign-off first.
+Release 1.3 is therefore not signed off. A trial on release 1.1's slice
+database, outside the flow, showed that obstructions given a minimum spacing
+of their own (``setMinSpacing``) may come to 0.05 um of the shapes without
+a router marker, which still leaves M3's next track free, while at 0.03 um
+the router reports 7,452 end-of-line and corner markers. The next attempt
+should therefore obstruct the top's own wires where they cross a slice,
+taken from the top's release 1.1 DEF into the slice's coordinates for all
+four slices, and run the top's sign-off first.

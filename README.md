@@ -186,10 +186,13 @@ Open, and known weaknesses:
     unbuffered, with 727 cells at placement, and about 300 more after
     routing; every attempt since the clock fix missed it. Its hold at FF is
     +0.1 ps.
-  The next attempt should keep the strips clear by obstructions that meet
-  the shapes there edge to edge, with a spacing of the router's own for
-  them, or route the changed nets with the strips' tracks taken out, and
-  then run the top's sign-off before anything else.
+  A trial on release 1.1's slice database (not in the flow) showed that
+  obstructions with a minimum spacing of their own may come to 0.05 um of
+  the shapes without a router marker, which still leaves M3's next track
+  free. The next attempt should instead obstruct the top's own wires that
+  cross each slice (from the top's release 1.1 DEF, in the slice's
+  coordinates, for all four slices), and run the top's sign-off before
+  anything else.
 - The clean-checkout `make signoff` of release 1.3, its release runs, its
   hand-off and `make check-pins` against release 1.1's hand-off LEF have not
   been run.
