@@ -245,7 +245,8 @@ floorplan check with its planted fault. It passed in 14.2 minutes on this
 machine from a clean clone of commit 6e1b8af, with an empty home folder and a
 sign-off run beside it. With release 1.3's checks added, `.ci/run` passed in
 9.0 minutes from a clean clone of commit 8c77a08, with an empty home folder
-and nothing beside it; the commits after it change only this paragraph.
+and nothing beside it; the commits after it change only the README and
+documents.
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command on each
 (slice first), then on the release 1.2 configurations, which take the same
