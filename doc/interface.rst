@@ -442,9 +442,19 @@ vector offset`` (11 bits, modulo 2^11). It covers every entry that its slice
 produced up to and including the op that fired it, and it is accepted at the
 ``irq`` port no earlier than the cycle after the last of those entries is
 accepted at ``wr0`` or ``wr1``. An entry held at one port therefore holds every
-later interrupt of its slice, even one for another ring. Interrupts of one
-slice leave in the order in which they fired. Interrupts of different slices
-are merged round-robin, in a free order.
+later interrupt of its slice, even one for another ring.
+
+A slice's entries also wait in the top once 16,384 of them have been granted
+to the write ports past the slice's oldest entry that is not yet accepted, or
+past the last entry covered by the slice's oldest interrupt that the top has
+not yet taken from it. At most two more are granted before they wait. So an
+entry held at one port, or an interrupt held by ``irq_ready``, stops its slice
+after that many further entries, and the slice's records then back up to the
+engines as under any other backpressure. The throughput and latency figures
+are not affected, since the limit is reached only while a port is held.
+
+Interrupts of one slice leave in the order in which they fired. Interrupts of
+different slices are merged round-robin, in a free order.
 
 Doorbells
 ---------
@@ -590,7 +600,8 @@ Fence
 A disabled ring may still have entries and interrupts inside the block. A
 write to ``FENCE`` takes a snapshot of every slice's counts of entries and
 interrupts produced. ``FENCE`` reads 1 once every entry and interrupt counted
-in the snapshot has been accepted at its port. Software disables a ring, waits
+in the snapshot has been accepted at its port, and keeps reading 1 until the
+next ``FENCE`` write. Software disables a ring, waits
 for its context write to complete, writes ``FENCE`` and polls it before it
 frees the ring's memory or creates the ring again.
 

@@ -104,7 +104,12 @@ In the order in which an event passes them:
   Each port has two fixed slots, written only on capture. ``wrN_ready`` moves
   only the slot valid bits and pointers, and the port is a 2:1 select right
   after the slot flops. Each slot keeps its entry's slice and sequence number
-  (the slice's grant count including itself).
+  (the slice's grant count including itself). Sequence numbers, tags and the
+  fence's snapshot are 16-bit wrapping counts, compared within 2^15 of each
+  other. To keep them there, a slice's entries wait in the match once 16,384
+  of them have been granted past its oldest entry not yet accepted, or past
+  the tag of its head interrupt. This only happens while a write port or
+  ``irq_ready`` is held, so it costs no throughput.
 - ``cqm_irq_merge``. Takes the head interrupt of each slice. An interrupt with
   tag T is released only when every entry of its slice numbered up to T has
   been accepted. That holds when the slice's grant count has reached T and no
@@ -113,7 +118,9 @@ In the order in which an event passes them:
   ``u_vec_base`` is added, and the result waits in the output register. The
   release flags are registered, so a given slice is popped at most every other
   cycle. A ``VEC_BASE`` write waits until no interrupt is in flight between
-  the pick and the port. The fence snapshot and its comparison sit here too.
+  the pick and the port. The fence snapshot and its comparison sit here too
+  (``cqm_fence``), and each count's met flag is kept until the next
+  ``FENCE`` write.
 - ``cqm_apb_bridge`` and ``cqm_regs``. The APB slave on ``apb_clk``, a request
   and acknowledge handshake into the core domain with a sequence bit that the
   acknowledge echoes, the register file, the tick generator and the
@@ -378,7 +385,9 @@ Uncertainty is 30 ps for setup and 8 ps for hold on all clocks.
 
 The only crossing is between ``apb_clk`` and ``core_clk``, inside the bridge.
 Request and acknowledge toggles pass two-flop synchronizers, and the address,
-data and status they qualify are held stable meanwhile. These paths are bounded
+data and status they qualify are held stable meanwhile. The answer changes only
+with the acknowledge toggle, in a core reset too: the reset answers a pending
+request with an error and leaves an answered one as it is. These paths are bounded
 by a maximum delay of one destination period with hold released, each with its
 reason beside it in the constraints.
 

@@ -482,6 +482,8 @@ module braintree_cqm (
     .wr_data    (wr_data),
     .wr_func    (wr_func),
     .wr_pop     (wr_pop),
+    .irq_valid  (slice_irq_valid),
+    .irq_tag    (slice_irq_tag),
     .wr0_valid  (wr0_valid),
     .wr0_ready  (wr0_ready),
     .wr0_addr   (wr0_addr),

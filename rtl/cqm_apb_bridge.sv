@@ -139,24 +139,31 @@ module cqm_apb_bridge (
   logic open_for_core;
   logic busy;
 
+  // The request synchronizer runs through a core reset, so the core side knows whether
+  // an access is pending while it is in reset.
   cqm_sync #(.WIDTH(2)) u_request (
     .clk   (core_clk),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     ({req_seq, !resync}),
     .q     ({req_sync, open_for_core})
   );
 
   // While the core is in its init sweep a request is answered at once with an error, and
   // while the APB side resynchronizes it is only echoed.
+  // The answer changes only at an edge where ack_seq toggles, in reset too, because the
+  // APB side may be taking it at any time after a toggle. A core reset therefore answers
+  // a pending request with an error and leaves an answered one as it is.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      ack_seq    <= 1'b0;
-      busy       <= 1'b0;
-      core_idle  <= 1'b0;
-      core_open  <= 1'b0;
-      resp_error <= 1'b1;
-      resp_rdata <= '0;
-      reg_req    <= 1'b0;
+      busy      <= 1'b0;
+      core_idle <= 1'b0;
+      core_open <= 1'b0;
+      reg_req   <= 1'b0;
+      ack_seq   <= req_sync;
+      if (req_sync != ack_seq) begin
+        resp_error <= 1'b1;
+        resp_rdata <= '0;
+      end
     end else begin
       reg_req   <= 1'b0;
       core_open <= core_ready;

@@ -42,7 +42,7 @@ module cqm_irq_merge (
 
   localparam int DEPTH = 5;                      // interrupts in flight, lookup to port
 
-  // count has reached mark in 16-bit wrapping order
+  // count has reached mark in 16-bit wrapping order (the crossbar keeps them within 2^15)
   function automatic logic reached(input logic [15:0] count, input logic [15:0] mark);
     return 16'(count - mark) < 16'h8000;
   endfunction

@@ -12,6 +12,10 @@ module cqm_xbar (
   input  logic [3:0][7:0]   wr_func,
   output logic [3:0]        wr_pop,
 
+  // slice interrupt queue heads, for the hold-back
+  input  logic [3:0]        irq_valid,
+  input  logic [3:0][15:0]  irq_tag,
+
   // write-request ports
   output logic              wr0_valid,
   input  logic              wr0_ready,
@@ -34,7 +38,7 @@ module cqm_xbar (
   localparam int SELECT_COPIES = 16;
   localparam int SELECT_WIDTH  = (PAYLOAD + SELECT_COPIES - 1) / SELECT_COPIES;
 
-  // a comes before b in 16-bit wrapping order
+  // a comes before b in 16-bit wrapping order (held entries lie within 2^15, see HOLD-BACK)
   function automatic logic older(input logic [15:0] a, input logic [15:0] b);
     return 16'(a - b) >= 16'h8000;
   endfunction
@@ -52,8 +56,53 @@ module cqm_xbar (
   logic [1:0][PAYLOAD-1:0] head_payload;
   logic [3:0][15:0]  grants;                     // entries granted per slice
 
+  // HOLD-BACK
+  // The top compares a slice's counts in 16-bit wrapping order, which is exact only while
+  // they lie within 2^15 of each other. A held write port or irq port would let the other
+  // entries run on without bound, so a slice waits here once it has 16,384 entries granted
+  // past its oldest entry not yet accepted, or past the tag of the interrupt at its queue
+  // head. The flag is registered and the grant counts move by one a cycle, so the distance
+  // never passes the limit by more than two.
+  localparam logic [15:0] AHEAD_LIMIT = 16'd16384;
+
+  logic [3:0]       held_back;
+  logic [3:0]       irq_valid_q;
+  logic [3:0][15:0] irq_tag_q;
+  logic [3:0]       eligible;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      irq_valid_q <= '0;
+    else
+      irq_valid_q <= irq_valid;
+  end
+
+  always_ff @(posedge clk)
+    irq_tag_q <= irq_tag;
+
+  for (genvar s = 0; s < 4; s++) begin : g_hold
+    logic [15:0] entries_ahead;
+    logic [15:0] tag_ahead;
+
+    // A tag may lie a few entries ahead of the grants, which reads as a large distance
+    // here, so only distances below 2^15 count.
+    assign entries_ahead = grants[s] - accepted[s];
+    assign tag_ahead     = grants[s] - irq_tag_q[s];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        held_back[s] <= 1'b0;
+      else
+        held_back[s] <= entries_ahead >= AHEAD_LIMIT ||
+                        (irq_valid_q[s] && tag_ahead >= AHEAD_LIMIT && tag_ahead < 16'h8000);
+    end
+  end
+
+  assign eligible = wr_valid & ~held_back;
+
   // MATCH
-  // Only registered state enters the match: the slices' wr_valid flops and the free-slot counts.
+  // Only registered state enters the match: the slices' wr_valid flops, the hold-back flags
+  // and the free-slot counts.
   logic [1:0] priority_slice;
   logic       first_found;
   logic       second_found;
@@ -69,7 +118,7 @@ module cqm_xbar (
     for (int i = 0; i < 4; i++) begin
       logic [1:0] candidate;
       candidate = priority_slice + 2'(i);
-      if (wr_valid[candidate]) begin
+      if (eligible[candidate]) begin
         if (!first_found) begin
           first_found = 1'b1;
           first_slice = candidate;

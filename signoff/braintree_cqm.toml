@@ -81,8 +81,8 @@ reason = "the last flop of a scan chain, on the APB side; the scan outputs carry
 # two-stage synchronizer u_request; the answer returns as the toggle ack_seq
 # with the core's status through u_core_status. The request's address, data
 # and direction are held on the APB side until the answer is back, and the
-# answer's data and error are held on the core side until the next request
-# (interface specification, Ports).
+# answer's data and error change on the core side only with the acknowledge
+# toggle, in a core reset too (plan, Clocks, resets and modes).
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.ack_seq", "u_apb_bridge.core_idle", "u_apb_bridge.core_open"]
@@ -101,7 +101,7 @@ reason = "held from the request until its answer; core_clk takes them only when 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.resp_error", "u_apb_bridge.resp_rdata"]
-reason = "held from the answer until the next request; apb_clk takes them only when the synchronized acknowledge toggle matches the request"
+reason = "written only at a core_clk edge where ack_seq toggles, in a core reset too, and held until its next toggle; apb_clk takes them only once the synchronized acknowledge toggle matches the request"
 
 # SLICE CONSTANTS
 # The slices' views give these outputs no arcs, as the slice ties them off.
