@@ -115,6 +115,7 @@ package cqm_scoreboard_pkg;
     int          order_base [SLICES][2];
     int          order_next [SLICES][2];
     int          entries_seen;
+    longint      slice_seen [SLICES];      // entries of each slice accepted at the write ports
 
     // INTERRUPTS
     irq_expect_t irqs [$];
@@ -122,11 +123,16 @@ package cqm_scoreboard_pkg;
     int          irqs_seen;
     longint      timer_lateness;    // most cycles from a deadline to its interrupt
     longint      timer_spare;       // fewest cycles left before a timer interrupt would have been late
+    longint      late_cycles;       // LATE_CYCLES, raised by tests that hold a port for longer
     longint      held_cycles;       // cycles in which an output was held or had just been released
     longint      side_ops;          // doorbells and table ops, which each cost their slice a cycle
     bit          period_shortened [RINGS];
     bit          trace_irqs;
     bit          allow_races;
+
+    // HELD ENTRY
+    int          watch_seq;
+    longint      watch_since;
 
     // RE-ARMING
     int          rearm_every;
@@ -161,6 +167,9 @@ package cqm_scoreboard_pkg;
       irqs_seen        = 0;
       timer_lateness   = -1_000_000;
       timer_spare      = 1_000_000;
+      late_cycles      = LATE_CYCLES;
+      watch_seq        = -1;
+      watch_since      = 0;
       held_cycles      = 0;
       side_ops         = 0;
       trace_irqs       = 0;
@@ -184,6 +193,8 @@ package cqm_scoreboard_pkg;
           order_next[s][e]       = 0;
           last_fired_order[s][e] = -1;
         end
+      for (int s = 0; s < SLICES; s++)
+        slice_seen[s] = 0;
     endfunction
 
     function void fail(string text);
@@ -336,7 +347,7 @@ package cqm_scoreboard_pkg;
       wanted.vec_off    = context_vec_off(model.ctx[ring]);
       wanted.fired      = now;
       wanted.earliest   = now;
-      wanted.latest     = now + LATE_CYCLES;
+      wanted.latest     = now + late_cycles;
       wanted.deadline   = now;
       wanted.running    = 0;
       wanted.held_mark  = held_cycles;
@@ -359,7 +370,7 @@ package cqm_scoreboard_pkg;
       if (seq >= 0) begin
         wanted.fired    = info[seq].accepted;
         wanted.earliest = info[seq].accepted;
-        wanted.latest   = info[seq].accepted + LATE_CYCLES;
+        wanted.latest   = info[seq].accepted + late_cycles;
         wanted.has_prod = 1;
         wanted.prod     = info[seq].prod;
         wanted.ordered  = !info[seq].loose;
@@ -471,6 +482,11 @@ package cqm_scoreboard_pkg;
       if (trace_irqs)
         $display("cycle %0d: %s interrupt of ring %0d, fired at %0d, window %0d to %0d", now, wanted.kind.name(),
                  wanted.ring, wanted.fired, wanted.earliest, wanted.latest);
+
+      if (watch_seq >= 0 && info[watch_seq].state != SEQ_SEEN && wanted.slice == int'(info[watch_seq].ring >> 8)
+          && wanted.fired >= watch_since)
+        fail($sformatf("%s interrupt of ring %0d, fired at cycle %0d, left while the entry of event %0d (ring %0d) produced before it is still held",
+                       wanted.kind.name(), wanted.ring, wanted.fired, watch_seq, info[watch_seq].ring));
 
       if (wanted.kind == FIRE_TIMER) begin
         wanted.latest = timer_limit(wanted);
@@ -585,6 +601,7 @@ package cqm_scoreboard_pkg;
       info[seq].state = SEQ_SEEN;
       info[seq].seen  = now;
       entries_seen++;
+      slice_seen[slice]++;
       entries_expected--;
       ring_inflight[ring]--;
 
@@ -605,6 +622,12 @@ package cqm_scoreboard_pkg;
         rearm_mark[ring] += rearm_every;
         rearm_requests.push_back({10'(ring), ring_seen_next[ring] - 16'd1, 1'b1});
       end
+    endfunction
+
+    // Every interrupt of the entry's slice that fires from now on covers it, so none may leave before it.
+    function void watch_entry(int seq);
+      watch_seq   = seq;
+      watch_since = now;
     endfunction
 
     // Starts re-arming a ring after every so many entries, with a consumer index one behind what was seen.
@@ -655,10 +678,10 @@ package cqm_scoreboard_pkg;
       refresh_timers();
       while (pending.size() > 0 && info[pending[0]].state != SEQ_EXPECT)
         void'(pending.pop_front());
-      if (pending.size() > 0 && now - info[pending[0]].accepted > LATE_CYCLES) begin
+      if (pending.size() > 0 && now - info[pending[0]].accepted > late_cycles) begin
         seq = pending.pop_front();
         fail($sformatf("no write request for event %0d (ring %0d producer %0d) after %0d cycles",
-                       seq, info[seq].ring, info[seq].prod, LATE_CYCLES));
+                       seq, info[seq].ring, info[seq].prod, late_cycles));
         info[seq].state = SEQ_LOST;
         entries_expected--;
       end
