@@ -1841,6 +1841,228 @@ module braintree_cqm_tb;
     check_shift_clocks();
   endtask
 
+  // WRAP WINDOW
+  // The top compares a slice's 16-bit counts in a window of 2^15, so these tests run one slice
+  // past 2^15 entries, most of them with entries parked at a held write port all along.
+  localparam int WRAP_ENTRIES = 32768 + 1000;
+  localparam int WRAP_QUIET   = 1000;    // cycles without an entry of the slice that end a stream
+  localparam int OPEN_EVERY   = 4000;    // cycles between consumer doorbells to a streamed ring
+
+  int     wrap_slice;
+  int     held_port;
+  int     held_seq;
+  longint open_due;
+  int     fence_write_at;                // entries into the stream, -1 for none
+  int     fence_poll_every;              // cycles between FENCE reads in the stream, 0 for none
+  bit     fence_expect;
+
+  // Slice and held port follow the seed. Entries and interrupts may wait behind a held port for
+  // the whole stream, so the scoreboard's lateness limit is raised well past it.
+  task automatic choose_wrap_slice();
+    wrap_slice     = seed % SLICES;
+    held_port      = (seed / SLICES) % 2;
+    sb.late_cycles = 100000;
+    regs.load_vec_bases(8 * wrap_slice, 8 * wrap_slice + 7);
+  endtask
+
+  function automatic int wrap_ring(int offset);
+    return 256 * wrap_slice + offset;
+  endfunction
+
+  function automatic bit doorbell_idle();
+    return doorbell_script.size() == 0 && !doorbell_valid;
+  endfunction
+
+  // A consumer doorbell at the entries seen keeps a streamed ring of 2^15 from filling.
+  task automatic keep_open(int ring);
+    if (cycle >= open_due && doorbell_idle()) begin
+      doorbell(ring, sb.ring_seen_next[ring], 0);
+      open_due = cycle + OPEN_EVERY;
+    end
+  endtask
+
+  task automatic expect_fence(bit done, string where);
+    logic [31:0] rdata;
+    bit          error;
+    regs.raw(0, ADDR_FENCE, 0, rdata, error);
+    if (error)
+      sb.fail("FENCE read completed with an error");
+    else if (rdata[0] != done)
+      sb.fail($sformatf("FENCE reads %0d %s", rdata[0], where));
+  endtask
+
+  // Fills both slots of the held port with entries of a ring, then opens the other port. The
+  // crossbar gives a slice's entries to wr0 while it has a free slot, so wr1 takes the third and fourth.
+  task automatic park_entries(int ring, int queue);
+    logic [511:0] data;
+    bit           valid;
+
+    set_ready(0, 0, ready_percent[PORT_IRQ]);
+    for (int k = 0; k < 2 * (held_port + 1); k++)
+      send(k % 2, queue);
+    wait_sources();
+    wait_cycles(40);
+    valid = held_port ? wr1_valid : wr0_valid;
+    data  = held_port ? wr1_data : wr0_data;
+    if (!valid || int'(data[305:296]) != ring) begin
+      sb.fail($sformatf("no entry of ring %0d reached wr%0d", ring, held_port));
+      return;
+    end
+    held_seq = int'(data[42:11]);
+    $display("%s: entries of ring %0d parked at wr%0d from cycle %0d", test_name, ring, held_port, cycle);
+    if (held_port)
+      set_ready(100, 0, ready_percent[PORT_IRQ]);
+    else
+      set_ready(0, 100, ready_percent[PORT_IRQ]);
+    wait_cycles(40);
+    if (sb.ring_inflight[ring] != 2)
+      sb.fail($sformatf("%0d entries of ring %0d wait, expected two parked at wr%0d", sb.ring_inflight[ring], ring, held_port));
+    sb.watch_entry(held_seq);
+  endtask
+
+  task automatic release_parked();
+    int waited;
+    set_ready(100, 100, ready_percent[PORT_IRQ]);
+    waited = 0;
+    while (sb.info[held_seq].state != SEQ_SEEN && waited < 100) begin
+      next_cycle();
+      waited++;
+    end
+    if (sb.info[held_seq].state != SEQ_SEEN)
+      sb.fail($sformatf("the parked entry of event %0d did not leave wr%0d once it was ready", held_seq, held_port));
+  endtask
+
+  task automatic stream_into(int ring, int queue);
+    for (int e = 0; e < 2; e++) begin
+      source_queues[e].delete();
+      source_queues[e].push_back(11'(queue));
+    end
+    open_due = cycle + OPEN_EVERY;
+    stream(0, 100);
+    stream(1, 100);
+  endtask
+
+  // Streams both engines into a ring until the slice has given WRAP_ENTRIES entries, or none for
+  // WRAP_QUIET cycles. The second is how a held port stops the slice once the window is kept.
+  task automatic stream_past_window(int ring, int queue);
+    longint start_seen;
+    longint taken;
+    longint last_change;
+    longint poll_due;
+    bit     polling;
+
+    stream_into(ring, queue);
+    start_seen  = sb.slice_seen[wrap_slice];
+    taken       = 0;
+    last_change = cycle;
+    polling     = fence_poll_every > 0 && fence_write_at < 0;
+    poll_due    = cycle + fence_poll_every;
+    while (taken < WRAP_ENTRIES && cycle - last_change < WRAP_QUIET && sb.errors == 0) begin
+      next_cycle();
+      keep_open(ring);
+      if (sb.slice_seen[wrap_slice] - start_seen != taken) begin
+        taken       = sb.slice_seen[wrap_slice] - start_seen;
+        last_change = cycle;
+      end
+      if (fence_write_at >= 0 && taken >= fence_write_at) begin
+        regs.write(ADDR_FENCE, 32'd1);
+        fence_write_at = -1;
+        polling        = fence_poll_every > 0;
+        poll_due       = cycle + fence_poll_every;
+      end
+      if (polling && cycle >= poll_due) begin
+        if (fence_expect)
+          expect_fence(1, $sformatf("%0d entries into the stream, after a snapshot whose entries were all accepted", taken));
+        else
+          expect_fence(0, $sformatf("%0d entries into the stream while the entry of event %0d, counted in the snapshot, is still held at wr%0d",
+                                    taken, held_seq, held_port));
+        poll_due = cycle + fence_poll_every;
+      end
+    end
+    stop_sources();
+    fence_write_at   = -1;
+    fence_poll_every = 0;
+    $display("%s: %0d entries of slice %0d in the stream, the last at cycle %0d", test_name, taken, wrap_slice, last_change);
+  endtask
+
+  // FENCE PAST THE WINDOW
+  task automatic test_fence_wrap();
+    int          ring;
+    int          park_ring;
+    int          stream_ring;
+    logic [31:0] status;
+
+    budget = 120000;
+    bring_up();
+    choose_wrap_slice();
+    ring        = wrap_ring(40);
+    park_ring   = wrap_ring(41);
+    stream_ring = wrap_ring(42);
+    regs.write_context(ring, ring_context(ring, 15, 7, 7));
+    regs.write_context(park_ring, ring_context(park_ring, 10, 7, 7));
+    regs.write_context(stream_ring, ring_context(stream_ring, 15, 7, 7));
+    for (int e = 0; e < 2; e++) begin
+      regs.map_queue(e, 1, ring);
+      regs.map_queue(e, 2, park_ring);
+      regs.map_queue(e, 3, stream_ring);
+    end
+
+    // Snapshot of the idle block
+    regs.write(ADDR_FENCE, 32'd1);
+    expect_fence(1, "on the idle block");
+
+    // Every entry accepted
+    fence_expect     = 1;
+    fence_poll_every = 2000;
+    stream_past_window(ring, 1);
+    wait_drain();
+    expect_fence(1, "after the stream, with every entry accepted");
+    regs.read(ADDR_STATUS, status);
+    if (!status[STATUS_FENCE_DONE])
+      sb.fail("STATUS does not show the fence done after the stream");
+
+    // Snapshot with entries parked
+    park_entries(park_ring, 2);
+    regs.write(ADDR_FENCE, 32'd1);
+    expect_fence(0, "with entries of the snapshot parked");
+    stream_past_window(stream_ring, 3);
+    expect_fence(0, "after the stream, with entries of the snapshot still parked");
+    release_parked();
+    expect_fence(1, "just after the parked entries were accepted");
+    wait_cycles(3000);
+    expect_fence(1, "3,000 cycles after the parked entries were accepted");
+    regs.read(ADDR_STATUS, status);
+    if (!status[STATUS_FENCE_DONE])
+      sb.fail("STATUS does not show the fence done after the parked entries were accepted");
+  endtask
+
+  // FENCE WITH AN ENTRY HELD
+  task automatic test_fence_held();
+    int park_ring;
+    int stream_ring;
+
+    budget = 80000;
+    bring_up();
+    choose_wrap_slice();
+    park_ring   = wrap_ring(50);
+    stream_ring = wrap_ring(51);
+    regs.write_context(park_ring, ring_context(park_ring, 10, 7, 7));
+    regs.write_context(stream_ring, ring_context(stream_ring, 15, 7, 7));
+    for (int e = 0; e < 2; e++) begin
+      regs.map_queue(e, 1, park_ring);
+      regs.map_queue(e, 2, stream_ring);
+    end
+
+    park_entries(park_ring, 1);
+    fence_write_at   = 12000;
+    fence_poll_every = 500;
+    fence_expect     = 0;
+    stream_past_window(stream_ring, 2);
+    expect_fence(0, $sformatf("after the stream, while the entry of event %0d is still held at wr%0d", held_seq, held_port));
+    release_parked();
+    expect_fence(1, "just after the held entries were accepted");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1861,6 +2083,11 @@ module braintree_cqm_tb;
     init_check           = 0;
     reset_released_cycle = 0;
     quiesce_cycle        = -1;
+    fence_write_at       = -1;
+    fence_poll_every     = 0;
+    fence_expect         = 0;
+    held_seq             = -1;
+    open_due             = 0;
     latency_max          = 0;
     latency_count        = 0;
     latency_on           = 0;
@@ -1911,6 +2138,8 @@ module braintree_cqm_tb;
       "full_ring":   test_full_ring();
       "bist":        test_bist();
       "apb":         test_apb();
+      "fence_wrap":  test_fence_wrap();
+      "fence_held":  test_fence_held();
       default:       sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
