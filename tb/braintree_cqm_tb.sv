@@ -2063,6 +2063,154 @@ module braintree_cqm_tb;
     expect_fence(1, "just after the held entries were accepted");
   endtask
 
+  // INTERRUPTS BEHIND A HELD ENTRY
+  // Every 9,000 cycles ring A is armed with nothing consumed, which fires on its parked entries,
+  // or ring C is armed and then given an event. The arm of C waits until the doorbell port is
+  // free and C has nothing in flight, because an arm that meets C's events would race them.
+  localparam int TRIGGER_EVERY = 9000;
+
+  task automatic test_irq_held_port();
+    int     ring_a;
+    int     ring_b;
+    int     ring_c;
+    longint start_seen;
+    longint start_cycle;
+    longint trigger_due;
+    int     triggers;
+    bit     event_pending;
+    longint event_due;
+    int     waited;
+
+    budget = 80000;
+    bring_up();
+    choose_wrap_slice();
+    ring_a = wrap_ring(60);
+    ring_b = wrap_ring(61);
+    ring_c = wrap_ring(62);
+    regs.write_context(ring_a, ring_context(ring_a, 10, 7, 7));
+    regs.write_context(ring_b, ring_context(ring_b, 15, 7, 7));
+    regs.write_context(ring_c, ring_context(ring_c, 8, 0, 7));
+    for (int e = 0; e < 2; e++) begin
+      regs.map_queue(e, 1, ring_a);
+      regs.map_queue(e, 2, ring_b);
+    end
+    regs.map_queue(0, 3, ring_c);
+
+    // Two entries of A go out first, so that an arm with nothing consumed cannot race the parked ones.
+    send(0, 1);
+    send(1, 1);
+    wait_drain();
+    park_entries(ring_a, 1);
+
+    stream_into(ring_b, 2);
+    start_seen    = sb.slice_seen[wrap_slice];
+    start_cycle   = cycle;
+    trigger_due   = cycle + TRIGGER_EVERY;
+    triggers      = 0;
+    event_pending = 0;
+    event_due     = 0;
+    while (cycle < start_cycle + WRAP_ENTRIES + 1000 && sb.errors == 0) begin
+      next_cycle();
+      keep_open(ring_b);
+      if (cycle >= trigger_due) begin
+        if (triggers % 2 == 0 && !event_pending && doorbell_idle() && sb.ring_inflight[ring_c] == 0) begin
+          arm_ring(ring_c);
+          event_pending = 1;
+        end else begin
+          doorbell(ring_a, 16'd0, 1);
+        end
+        triggers++;
+        trigger_due += TRIGGER_EVERY;
+      end
+      if (event_pending && !doorbell_idle())
+        event_due = cycle + 20;
+      if (event_pending && doorbell_idle() && cycle >= event_due) begin
+        send(0, 3);
+        event_pending = 0;
+      end
+    end
+    stop_sources();
+    $display("%s: %0d entries of slice %0d after the parked ones, %0d interrupts while they were held",
+             test_name, sb.slice_seen[wrap_slice] - start_seen, wrap_slice, sb.irqs_seen);
+
+    // Release, and the last event to C once its arm has gone in
+    release_parked();
+    waited = 0;
+    while (event_pending && waited < 2000) begin
+      next_cycle();
+      waited++;
+      if (!doorbell_idle())
+        event_due = cycle + 20;
+      if (doorbell_idle() && cycle >= event_due) begin
+        send(0, 3);
+        event_pending = 0;
+      end
+    end
+    wait_drain();
+    if (sb.irqs_seen != triggers)
+      sb.fail($sformatf("%0d interrupts came, expected %0d", sb.irqs_seen, triggers));
+  endtask
+
+  // INTERRUPTS WAITING FOR THE PORT
+  localparam int WAIT_RINGS = 8;
+
+  task automatic test_irq_wait();
+    int     ring;
+    int     start_irqs;
+    longint raised;
+    longint first_out;
+    longint last_out;
+    int     seen;
+
+    budget = 70000;
+    bring_up();
+    choose_wrap_slice();
+    ring = wrap_ring(70);
+    regs.write_context(ring, ring_context(ring, 15, 7, 7));
+    regs.map_queue(0, 1, ring);
+    regs.map_queue(1, 1, ring);
+    for (int i = 0; i < WAIT_RINGS; i++) begin
+      regs.write_context(wrap_ring(80 + i), ring_context(wrap_ring(80 + i), 4, 0, 7));
+      regs.map_queue(0, 10 + i, wrap_ring(80 + i));
+      arm_ring(wrap_ring(80 + i));
+    end
+    wait_sources();
+    wait_cycles(20);
+
+    // Five interrupts fill the merge, the rest wait in the slice.
+    set_ready(100, 100, 0);
+    start_irqs = sb.irqs_seen;
+    for (int i = 0; i < WAIT_RINGS; i++) begin
+      send(0, 10 + i);
+      wait_cycles(10);
+    end
+    wait_cycles(100);
+    if (!irq_valid)
+      sb.fail("no interrupt waits at the irq port");
+
+    stream_past_window(ring, 1);
+    raised = cycle;
+    set_ready(100, 100, 100);
+    first_out = -1;
+    last_out  = -1;
+    seen      = 0;
+    while (cycle < raised + 1000 && seen < WAIT_RINGS) begin
+      next_cycle();
+      if (sb.irqs_seen - start_irqs != seen) begin
+        seen     = sb.irqs_seen - start_irqs;
+        last_out = cycle;
+        if (first_out < 0)
+          first_out = cycle;
+      end
+    end
+    if (seen < WAIT_RINGS)
+      sb.fail($sformatf("%0d of %0d interrupts of slice %0d still wait 1,000 cycles after irq_ready rose",
+                        WAIT_RINGS - seen, WAIT_RINGS, wrap_slice));
+    else if (last_out - first_out > 40)
+      sb.fail($sformatf("the interrupts of slice %0d left over %0d cycles once irq_ready rose", wrap_slice, last_out - first_out));
+    $display("%s: %0d interrupts left from cycle %0d to %0d, irq_ready rose at %0d", test_name, seen, first_out, last_out, raised);
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2140,6 +2288,8 @@ module braintree_cqm_tb;
       "apb":         test_apb();
       "fence_wrap":  test_fence_wrap();
       "fence_held":  test_fence_held();
+      "irq_held_port": test_irq_held_port();
+      "irq_wait":    test_irq_wait();
       default:       sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
