@@ -200,10 +200,15 @@ numbers (8 bits). Its ports are driven and sampled by the top alone.
      - in
      - 1
      - the crossbar takes the head entry at the end of this cycle
-   * - ``wr_addr``, ``wr_data``, ``wr_func``
+   * - ``wr_addr``, ``wr_func``
      - out
-     - 64, 512, 8
-     - head entry (registered)
+     - 64, 8
+     - address and function of the head entry (registered)
+   * - ``wr_data``
+     - out
+     - 512
+     - the head entry (registered), with ring bits 305:304 zero. The top fills
+       in the slice number.
    * - ``irq_valid``
      - out
      - 1
@@ -257,6 +262,25 @@ numbers (8 bits). Its ports are driven and sampled by the top alone.
      - 19, 19
      - scan chains
 
+Configuration addresses (``cfg_addr``)
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits 9:8
+     - space
+     - bits 7:0
+   * - 0
+     - ring context
+     - local ring
+   * - 1
+     - ring state. A write is acknowledged and ignored.
+     - local ring
+   * - 2
+     - slice registers
+     - 0x00 reads the slice's ``DROP_DISABLED`` count, 0x01 its ``DROP_FULL``
+       count
+
 Event path
 ==========
 
@@ -280,7 +304,9 @@ Map entry (2048 x 39 per engine)
      - cookie, copied into the entry
 
 An event whose map entry is not valid is dropped and counted in ``DROP_UNMAPPED``
-of its engine. A record is never refused for being unmapped.
+of its engine. A record is never refused for being unmapped. An unmapped record
+is dropped in a cycle of its own, so each unmapped record that is followed by a
+mapped one costs its engine one extra cycle.
 
 The block accepts two records a cycle when they go to different slices, and one
 a cycle back to back into one ring. Records of both engines that meet on one
@@ -323,7 +349,8 @@ Ring state (one 64-bit word a ring, read only)
    * - 39:32
      - events since the last interrupt (saturates at 255)
    * - 55:40
-     - timer deadline, in ticks
+     - timer deadline, in ticks. It keeps its last value when the timer stops,
+       and ring init clears it.
    * - 56
      - armed
    * - 57
@@ -380,8 +407,11 @@ interrupt, the expiring one included:
 
 Each configuration or doorbell op served in that time adds a cycle, and each
 quiesce adds two. Cycles in which the slice is stalled by a full output or
-interrupt queue, or held by quiesce, are not counted. The top's release and
-merge add their own cycles before the interrupt leaves the ``irq`` port.
+interrupt queue, or held by quiesce, are not counted. With the write ports and
+the ``irq`` port ready, no other interrupt ahead of it and no ``VEC_BASE``
+access under way, the top's release and merge pass the interrupt to the
+``irq`` port 6 cycles after it enters the queue, or 8 cycles after the last
+entry that it covers is accepted if that is later.
 
 The bound holds for every ring, also for the first expiry after a ring is
 re-created with a shorter timer period. Release 1.1 stated that expiry as an
@@ -481,8 +511,10 @@ An access also completes with an error, and has no effect, in these cases:
   ``CONTROL.quiesce`` is 1 or BIST runs
 - a read of ``DROP_DISABLED`` or ``DROP_FULL`` while BIST runs
 - a write of 1 to ``BIST_START`` bit 0 unless the block is quiesced and idle
+- a write of 1 to ``BIST_START`` bit 0 while BIST runs
 
-A read that completes with an error returns zero.
+A read that completes with an error returns zero. Bits that the table does not
+list read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +548,9 @@ A read that completes with an error returns zero.
    * - 0x0014
      - ``TIMER_TICK``
      - RW
-     - 15:0 core cycles a tick (0 counts as 1); reset 1000
+     - 15:0 core cycles a tick (0 counts as 1); reset 1000. A write takes
+       effect at the next tick, and the period under way ends at the old
+       value.
    * - 0x0018
      - ``FENCE``
      - RW
@@ -571,13 +605,15 @@ Two-word tables
 
 A 64-bit or 39-bit word is written low word first, then high word. The low
 word goes to a staging register shared by all tables, and the high-word write
-commits both halves.
+commits both halves. The staging register keeps its value through a commit and
+through either reset, and is unknown after power-up.
 
 A read of the low word reads the whole word from the table and holds its high
 half. The next read of the high word of the same entry returns the held half
-and uses it up. A high-word read of any other entry, or a second high-word
-read, reads the table again. Every committing high-word write drops the held
-half.
+and uses it up, so a second high-word read reads the table again. A high-word
+read of any other entry reads the table again and leaves the held half for its
+own entry. Every committing high-word write drops the held half, and so does a
+core reset.
 
 Ordering of configuration and traffic
 --------------------------------------
@@ -593,6 +629,13 @@ Ordering of configuration and traffic
 - A ``VEC_BASE`` write waits until no interrupt is in flight in the top's
   merge, so a stalled ``irq_ready`` holds the write and its APB transfer. Every
   interrupt that leaves after the write has completed uses the new base.
+- A doorbell accepted before a context write has completed may be served
+  before or after its ring init. One served on a disabled ring is ignored.
+- A doorbell is served before every record of its ring accepted in the same
+  cycle, after it, or up to 3 cycles before it. A record accepted earlier may
+  be served on either side of it, because doorbells go ahead of every event
+  still on its way to the slice's pipeline, however long a stall or a backlog
+  has held it there.
 
 Fence
 -----
@@ -636,7 +679,9 @@ the engine and doorbell ports stay not ready, and ``STATUS`` and ``BIST_FAIL``
 can be read. When it ends, an init sweep clears every table, and ``STATUS``
 then shows BIST done and pass. Each slice starts its own init sweep as soon as
 its BIST ends, before the top's BIST has ended, and accesses complete with an
-error during those sweeps as during any other.
+error during those sweeps as during any other. BIST leaves the drop counters as
+they are. BIST done and pass keep their values until the next BIST start or
+core reset.
 
 ``CONTROL.quiesce`` stays set after BIST. Software clears it before it loads
 the tables and vector bases again, because the tables are closed while it is
