@@ -147,7 +147,8 @@ numbers (8 bits). Its ports are driven and sampled by the top alone.
    * - ``core_clk``, ``rst_n``
      - in
      - 1, 1
-     - core clock; reset, active low, synchronous to ``core_clk``
+     - core clock; reset, active low, asserted as soon as ``core_rst_n`` falls
+       and released on a ``core_clk`` edge, one edge after the top's
    * - ``ev_valid``
      - in
      - 1

@@ -424,12 +424,14 @@ A reset of one domain alone does the following. The interface specification
   still completes in the core. The bridge answers PSLVERR until its
   synchronized view of the core side is idle, and then adopts the core's
   sequence bit, so an old acknowledge cannot complete a new access.
-- Slice ``rst_n``. The top's test control drives one registered copy of the
-  synchronized core reset to each slice, synchronous to ``core_clk``. The slice
-  uses it as a synchronous reset and gates its ready and valid outputs with it,
-  apart from ``wr_valid``, which leaves straight from its flop. The slice's
-  reset follows the top's by one edge, so that flop is clear in every cycle in
-  which the crossbar reads it. The slice has no other reset.
+- Slice ``rst_n``. The top's test control drives each slice with one
+  registered copy of the synchronized core reset, ANDed with the raw
+  ``core_rst_n``, so the slice's reset asserts as soon as the pin falls and
+  releases on the copy's edge, one ``core_clk`` edge after the top's. In shift
+  the raw ``core_rst_n`` alone drives it. The slice uses it as a synchronous
+  reset and gates its ready and valid outputs with it, apart from ``wr_valid``,
+  which leaves straight from its flop. The late release keeps that flop clear
+  in every cycle in which the crossbar reads it. The slice has no other reset.
 
 BIST and quiesce
 ----------------

@@ -62,7 +62,7 @@ Every way the walker stops while now advances
      - stands still
      - stands still
      - no; BIST overwrites the state banks, and firmware creates the rings
-       again before it clears quiesce
+       again after it clears quiesce
    * - a trickle of short stalls (a pop every few thousand cycles)
      - one ring per pop or less
      - one op per pop
