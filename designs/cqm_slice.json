@@ -8,14 +8,14 @@
     "rtl/cqm_sram_state.sv",
     "rtl/cqm_ev_buffer.sv",
     "rtl/cqm_slice_db_buffer.sv",
-    "rtl/cqm_ring_pipe.sv",
+    "build/patched/rtl/cqm_ring_pipe.sv",
     "rtl/cqm_entry_fmt.sv",
     "rtl/cqm_out_queue.sv",
     "rtl/cqm_irq_queue.sv",
-    "rtl/cqm_mod_sweep.sv",
+    "build/patched/rtl/cqm_mod_sweep.sv",
     "rtl/cqm_slice_cfg.sv",
     "rtl/cqm_slice_bist.sv",
-    "rtl/cqm_slice.sv"
+    "build/patched/rtl/cqm_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -75,7 +75,11 @@
       "+test=ring_init",
       "+test=full_ring",
       "+test=bist",
-      "+test=apb"
+      "+test=apb",
+      "+test=fence_wrap",
+      "+test=fence_held",
+      "+test=irq_held_port",
+      "+test=irq_wait"
     ]
   },
   "spec": "doc/plan.rst",

@@ -645,7 +645,8 @@ A disabled ring may still have entries and interrupts inside the block. A
 write to ``FENCE`` takes a snapshot of every slice's counts of entries and
 interrupts produced. ``FENCE`` reads 1 once every entry and interrupt counted
 in the snapshot has been accepted at its port, and keeps reading 1 until the
-next ``FENCE`` write. Software disables a ring, waits
+next ``FENCE`` write. After a core reset ``FENCE`` reads 1 until the first
+``FENCE`` write. Software disables a ring, waits
 for its context write to complete, writes ``FENCE`` and polls it before it
 frees the ring's memory or creates the ring again.
 
