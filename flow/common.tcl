@@ -152,45 +152,23 @@ proc read_constraint_files {file} {
   set_mode [lindex $timing_modes 0]
 }
 
-# Every endpoint must be constrained, save the pins that a level's settings
-# name in held_clock_endpoints (patterns): those of a block whose view has
-# arcs on a clock pin that the mode holds still.
+# Every endpoint must be constrained, and every constraint must match.
 proc check_constraints {} {
-  global held_clock_endpoints
-  if {![info exists held_clock_endpoints]} {
-    set held_clock_endpoints {}
-  }
   utl::teeStringBegin
   set clean [check_setup -verbose -unconstrained_endpoints]
   set messages [utl::teeStringEnd]
   set section ""
   set failures {}
-  set held 0
   foreach line [split $messages "\n"] {
     if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb what]} {
       set section $what
-      if {![string match "unconstrained endpoint*" $what]} {
-        lappend failures $line
-      }
-    } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [string match "unconstrained endpoint*" $section]} {
-      set matched 0
-      foreach pattern $held_clock_endpoints {
-        if {[string match $pattern $pin]} {
-          set matched 1
-        }
-      }
-      if {$matched} {
-        incr held
-      } else {
-        lappend failures "unconstrained endpoint $pin"
-      }
+      lappend failures $line
+    } elseif {[regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend failures "$section: $pin"
     }
   }
-  if {!$clean && $held == 0 && [llength $failures] == 0} {
+  if {!$clean && [llength $failures] == 0} {
     lappend failures "check_setup failed: $messages"
-  }
-  if {$held > 0} {
-    puts "constraints: $held endpoints on held clock pins' arcs of [join $held_clock_endpoints {, }]"
   }
   if {[llength $failures] > 0} {
     error "[llength $failures] constraint failures, first: [lindex $failures 0]"

@@ -156,13 +156,6 @@ set eco_setup_margin 10                  ;# ps
 set eco_hold_margin 5                    ;# ps
 set eco_slew_margin 10                   ;# percent, the scan_en tree released
 
-# CONSTRAINTS
-
-# The slices' views carry the arcs of their core clock pin, which the shift
-# mode holds still (the slice's mux selects scan_clk then, which a view cannot
-# know): their pins may show as unconstrained endpoints there.
-set held_clock_endpoints {u_slice0/* u_slice1/* u_slice2/* u_slice3/*}
-
 # SHIFT CLOCK BALANCE
 
 # The slices on clock A shift with the top's registers: each one's scan_clk
