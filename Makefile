@@ -28,6 +28,32 @@ stamp-force:
 
 .PHONY: stamp-force
 
+# PATCHED SOURCES
+# The slice's RTL and the slice testbench are frozen at release 1.1, and
+# changed since by the patches in eco/. The design is built and tested from
+# rtl/ and tb/ with those patches applied, in a copy.
+PATCHED_DIR := build/patched
+PATCHED_SOURCES := $(PATCHED_DIR)/.sources
+PATCHES := eco/timer_age.patch eco/testbench.patch eco/testbench_1_3.patch
+PATCHED_RTL := $(patsubst rtl/%,$(PATCHED_DIR)/rtl/%,$(wildcard rtl/*.sv))
+PATCHED_SLICE_BENCH := $(PATCHED_DIR)/tb/cqm_slice_tb.sv
+
+$(eval $(call content_stamp,patched-sources,$(wildcard rtl/*.sv tb/*) $(PATCHES)))
+
+$(PATCHED_SOURCES): $(call stamp,patched-sources)
+	rm -rf $(PATCHED_DIR)
+	mkdir -p $(PATCHED_DIR)
+	cp -r rtl tb $(PATCHED_DIR)/
+	for patch in $(PATCHES); do \
+	  patch -d $(PATCHED_DIR) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+$(PATCHED_RTL) $(PATCHED_SLICE_BENCH): $(PATCHED_SOURCES) ;
+
+patched-sources: $(PATCHED_SOURCES)
+
+.PHONY: patched-sources
+
 include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
@@ -38,18 +64,11 @@ include model/model.mk
 # CI
 test: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
-ci-function: release-1-2-sources
+ci-function: $(PATCHED_SOURCES)
 	signoff lock
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/cqm_slice
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/braintree_cqm
-	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/cqm_slice_1_2
-	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/braintree_cqm_1_2
-	$(MAKE) recreate-sim recreate-sim-fault
-	$(MAKE) build/release_1_3/.sources
-	signoff run signoff/cqm_slice_1_3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/cqm_slice_1_3
-	signoff run signoff/braintree_cqm_1_3.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_ci/braintree_cqm_1_3
-	$(MAKE) -C $(RELEASE_1_3_DIR) -f $(CURDIR)/Makefile -j 4 age-sim age-sim-fault
-	$(MAKE) age-sim-released
+	$(MAKE) -j 4 recreate-sim recreate-sim-fault age-sim age-sim-fault age-sim-released
 
 ci-flow: gpl-cqm_slice
 
@@ -72,95 +91,18 @@ SIGNOFF_ARGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) final-cqm_slice views-cqm_slice eco-cqm_slice || status=1; \
+	$(MAKE) final-cqm_slice views-cqm_slice || status=1; \
 	$(MAKE) final-braintree_cqm eco-braintree_cqm || status=1; \
 	$(MAKE) check-bump-sources || status=1; \
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-1-2-sources || status=1; \
-	signoff run signoff/cqm_slice_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/braintree_cqm_1_2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) SIM_STAGE=final recreate-sim recreate-sim-netlist recreate-sim-fault || status=1; \
+	$(MAKE) SIM_STAGE=final age-sim age-sim-netlist age-sim-fault age-sim-released || status=1; \
 	$(MAKE) ir-total || status=1; \
 	$(MAKE) SIM_STAGE=final reset-sim bist-sim shift-sim-cqm_slice shift-sim-braintree_cqm || status=1; \
 	$(MAKE) STAGE=final flat-timing shift-ir slvt-share || status=1; \
 	$(MAKE) hold-census || status=1; \
-	$(MAKE) release-1-3-layout || status=1; \
-	signoff run signoff/cqm_slice_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/braintree_cqm_1_3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) release-1-3-checks || status=1; \
 	exit $$status
-
-# RELEASE 1.2
-# Release 1.2 keeps release 1.1's RTL, netlists and layouts, and is signed off
-# with release 1.1's testbench patched as eco/ gives it, in a copy.
-RELEASE_1_2_DIR := build/release_1_2
-
-release-1-2-sources: $(wildcard tb/*) eco/testbench.patch
-	rm -rf $(RELEASE_1_2_DIR)/tb
-	mkdir -p $(RELEASE_1_2_DIR)
-	cp -r tb $(RELEASE_1_2_DIR)/tb
-	patch -d $(RELEASE_1_2_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench.patch
-
-.PHONY: release-1-2-sources
-
-# RELEASE 1.3
-# Release 1.3 changes the slice's RTL by eco/timer_age.patch and its
-# testbench by release 1.2's patch and eco/testbench_1_3.patch, each in a
-# copy, and brings the change into release 1.1's layouts by a functional ECO.
-RELEASE_1_3_DIR := build/release_1_3
-
-release-1-3-sources: $(wildcard rtl/* tb/*) eco/testbench.patch eco/testbench_1_3.patch eco/timer_age.patch
-	rm -rf $(RELEASE_1_3_DIR)/rtl $(RELEASE_1_3_DIR)/tb
-	mkdir -p $(RELEASE_1_3_DIR)
-	cp -r rtl tb $(RELEASE_1_3_DIR)/
-	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/timer_age.patch
-	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench.patch
-	patch -d $(RELEASE_1_3_DIR) -p1 -s --no-backup-if-mismatch < eco/testbench_1_3.patch
-
-.PHONY: release-1-3-sources
-
-include tools/release_1_3.mk
-
-# The slice's [frozen] table lists what the ECO removed, from its record.
-FROZEN_EXCEPT := signoff/cqm_slice_1_3.frozen.toml
-
-frozen-except: scripts/frozen_except
-	scripts/frozen_except $(RELEASE_1_3_SLICE)/final/eco_changes.txt build/cqm_slice/final/cqm_slice.def $(FROZEN_EXCEPT)
-
-.PHONY: frozen-except
-
-# The ECO's slice must give the top the pins that release 1.1's abstract
-# gives, shape for shape, since the top's routes end on them. Neither
-# abstract is a prerequisite, so that nothing is rebuilt from here.
-ABSTRACT_BEFORE ?= build/cqm_slice/views/cqm_slice.lef
-ABSTRACT_AFTER ?= $(RELEASE_1_3_SLICE)/views/cqm_slice.lef
-ABSTRACT_FAULT_DIR := build/abstract_pins_fault
-
-check-slice-abstract: scripts/abstract_pins
-	scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_AFTER)
-
-# A rectangle moved by a track, an obstruction in the open strip along the
-# bottom edge, and a missing abstract, must each fail.
-check-slice-abstract-fault: scripts/abstract_pins
-	rm -rf $(ABSTRACT_FAULT_DIR)
-	mkdir -p $(ABSTRACT_FAULT_DIR)
-	awk '/^  PIN bist_busy$$/ {pin = 1} pin && $$1 == "RECT" && !done {$$3 = sprintf("%.3f", $$3 + 0.048); done = 1} 1' \
-	  $(ABSTRACT_BEFORE) > $(ABSTRACT_FAULT_DIR)/moved.lef
-	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/moved.lef > $(ABSTRACT_FAULT_DIR)/moved.log; then \
-	  echo "check-slice-abstract passed a moved rectangle"; exit 1; fi
-	grep -q '^  bist_busy: 1 shapes gone, 1 new' $(ABSTRACT_FAULT_DIR)/moved.log
-	awk '$$1 == "OBS" {print; print "      LAYER M6 ;"; print "        RECT 17.468 0.128 19.804 0.160 ;"; next} 1' \
-	  $(ABSTRACT_BEFORE) > $(ABSTRACT_FAULT_DIR)/strip.lef
-	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/strip.lef > $(ABSTRACT_FAULT_DIR)/strip.log; then \
-	  echo "check-slice-abstract passed an obstruction outside the abstract's"; exit 1; fi
-	grep -q '^  obstruction on M6 at 17.468 0.128 19.804 0.160 lies outside' $(ABSTRACT_FAULT_DIR)/strip.log
-	if scripts/abstract_pins $(ABSTRACT_BEFORE) $(ABSTRACT_FAULT_DIR)/none.lef > $(ABSTRACT_FAULT_DIR)/none.log; then \
-	  echo "check-slice-abstract passed a missing abstract"; exit 1; fi
-	grep -q '^FAIL abstract_pins: cannot read' $(ABSTRACT_FAULT_DIR)/none.log
-	@echo "check-slice-abstract fails as expected on a moved rectangle, an obstruction outside and a missing abstract"
-
-.PHONY: check-slice-abstract check-slice-abstract-fault
 
 # The top's bump feed points for sign-off IR follow its grid: the committed
 # file must be what the generator makes from the final layout.

@@ -108,5 +108,5 @@ output_ns = [0.0, 3.0]
 # The slice's own ports, which the top-level testbench cannot drive directly
 [[extra_bench]]
 top = "cqm_slice_tb"
-files = ["tb/cqm_slice_tb.sv"]
-plusargs = ["+test=config", "+test=traffic", "+test=traffic +seed=2", "+test=traffic +seed=3", "+test=timers", "+test=reset", "+test=bist", "+test=test_clock"]
+files = ["build/patched/tb/cqm_slice_tb.sv"]
+plusargs = ["+test=config", "+test=traffic", "+test=traffic +seed=2", "+test=traffic +seed=3", "+test=timers", "+test=recreate", "+test=long_stop", "+test=trickle", "+test=epoch_edge", "+test=reset", "+test=bist", "+test=test_clock"]

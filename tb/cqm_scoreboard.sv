@@ -39,7 +39,6 @@ package cqm_scoreboard_pkg;
     int          running;     // timers: most running timers seen in the slice
     longint      held_mark;
     longint      ops_mark;
-    bit          late_round;  // first expiry after a shorter period may take one more round
     bit          has_prod;    // the firing entry is known: its ring's entries up to it must lead
     int          epoch;
     logic [15:0] prod;
@@ -126,7 +125,6 @@ package cqm_scoreboard_pkg;
     longint      late_cycles;       // LATE_CYCLES, raised by tests that hold a port for longer
     longint      held_cycles;       // cycles in which an output was held or had just been released
     longint      side_ops;          // doorbells and table ops, which each cost their slice a cycle
-    bit          period_shortened [RINGS];
     bit          trace_irqs;
     bit          allow_races;
 
@@ -185,7 +183,6 @@ package cqm_scoreboard_pkg;
         ring_inflight[r]    = 0;
         rearm_ring[r]       = 0;
         rearm_mark[r]       = 0;
-        period_shortened[r] = 0;
       end
       for (int s = 0; s < SLICES; s++)
         for (int e = 0; e < 2; e++) begin
@@ -352,7 +349,6 @@ package cqm_scoreboard_pkg;
       wanted.running    = 0;
       wanted.held_mark  = held_cycles;
       wanted.ops_mark   = side_ops;
-      wanted.late_round = 0;
       wanted.has_prod   = 0;
       wanted.epoch      = model.epoch[ring];
       wanted.prod       = '0;
@@ -392,8 +388,6 @@ package cqm_scoreboard_pkg;
       wanted.fired      = started;
       wanted.earliest   = started + (period - 1) * tick;
       wanted.deadline   = started + period * tick;
-      wanted.late_round = period_shortened[ring];
-      period_shortened[ring] = 0;
       irqs.push_back(wanted);
 
       // Every timer already running in the slice may now wait behind one more.
@@ -412,8 +406,6 @@ package cqm_scoreboard_pkg;
     function longint timer_limit(irq_expect_t wanted);
       longint bound;
       bound = longint'(TIMER_BASE + TIMER_RING * wanted.running);
-      if (wanted.late_round)
-        bound *= 2;
       return wanted.deadline + bound + longint'(TIMER_PATH) + (held_cycles - wanted.held_mark)
              + (side_ops - wanted.ops_mark);
     endfunction
@@ -422,14 +414,6 @@ package cqm_scoreboard_pkg;
       foreach (irqs[i])
         if (irqs[i].kind == FIRE_TIMER)
           irqs[i].latest = timer_limit(irqs[i]);
-    endfunction
-
-    // A ring init that shortens the period may leave the next expiry one sweep round late.
-    function void note_context(int ring, logic [63:0] value);
-      if (context_period(value) < context_period(model.ctx[ring]))
-        period_shortened[ring] = 1;
-      else
-        period_shortened[ring] = 0;
     endfunction
 
     // Lets the timer interrupt of a ring come at once, for an arm that may have fired it instead.
@@ -641,7 +625,6 @@ package cqm_scoreboard_pkg;
       register_t target;
       target = decode_address(address);
       if (target.kind == REG_RING_CTX && target.high) begin
-        note_context(target.index, {data, model.staging});
         drop_timers(target.index);
         rearm_ring[target.index] = 0;
       end
@@ -856,7 +839,6 @@ package cqm_scoreboard_pkg;
       for (int i = 0; i < cut; i++)
         apply_event(defer_seqs[i]);
       if (defer_kind == DEFER_CONTEXT) begin
-        note_context(defer_ring, defer_ctx);
         drop_timers(defer_ring);
         model.write_context(defer_ring, defer_ctx);
       end else begin
