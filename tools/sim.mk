@@ -21,7 +21,7 @@ build/sims/cells/asap7_%.v: $(SIM_KIT_CELLS)
 	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 SIM_MACROS := $(wildcard model/macros/*.sv)
-SIM_RTL := $(wildcard rtl/*.sv)
+SIM_RTL := $(PATCHED_RTL)
 
 # NETLISTS
 # $(call sim_netlist,LEVEL,STAGE) and $(call sim_chains,LEVEL,STAGE)
@@ -110,24 +110,24 @@ bist-sim-fault: $(call sim_inputs,$(SIM_TOP_SOURCES)) scripts/bist_sim tests/bis
 
 sim-faults: reset-sim-fault shift-sim-fault bist-sim-fault
 
-# RELEASE 1.2 DIRECTED TEST
+# RING RE-CREATION
 # The recreate run of the patched slice testbench, on the RTL, on the slice's
 # netlist of SIM_STAGE, and on a copy of the RTL whose ring init keeps the old
 # timer, where it must fail.
 RECREATE_DIR := build/sims/recreate
-RECREATE_BENCH := build/release_1_2/tb/cqm_slice_tb.sv
-RECREATE_FAULT_RTL := $(patsubst rtl/%,$(RECREATE_DIR)/fault/rtl/%,$(SIM_RTL))
+RECREATE_BENCH := $(PATCHED_SLICE_BENCH)
+RECREATE_FAULT_RTL := $(patsubst $(PATCHED_DIR)/rtl/%,$(RECREATE_DIR)/fault/rtl/%,$(SIM_RTL))
 
-recreate-sim: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench_sim
+recreate-sim: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim
 	$(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/rtl recreate build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) $(RECREATE_BENCH)
 
-recreate-sim-netlist: release-1-2-sources $(SIM_SLICE_SOURCES) scripts/bench_sim
+recreate-sim-netlist: $(PATCHED_SOURCES) $(SIM_SLICE_SOURCES) scripts/bench_sim
 	$(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/$(SIM_STAGE) recreate $(SIM_SLICE_SOURCES) $(RECREATE_BENCH)
 
-recreate-sim-fault: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/init_keeps_timer.patch
+recreate-sim-fault: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/init_keeps_timer.patch
 	@rm -rf $(RECREATE_DIR)/fault
 	@mkdir -p $(RECREATE_DIR)/fault
-	@cp -r rtl $(RECREATE_DIR)/fault/
+	@cp -r $(PATCHED_DIR)/rtl $(RECREATE_DIR)/fault/
 	patch -d $(RECREATE_DIR)/fault -p1 -s --no-backup-if-mismatch < eco/faults/init_keeps_timer.patch
 	if $(SIM_ENV) scripts/bench_sim $(RECREATE_DIR)/fault/run recreate build/sims/cells/asap7_R.v $(SIM_MACROS) \
 	    $(RECREATE_FAULT_RTL) $(RECREATE_BENCH) > $(RECREATE_DIR)/fault.txt; then \
@@ -135,25 +135,24 @@ recreate-sim-fault: release-1-2-sources build/sims/cells/asap7_R.v scripts/bench
 	@cat $(RECREATE_DIR)/fault.txt
 	@grep -q -E '^FAIL bench recreate .*interrupt' $(RECREATE_DIR)/fault.txt
 
-# RELEASE 1.3 DIRECTED TESTS
-# The stop runs of the slice testbench. In release 1.3's copy of the project
-# (make's working folder $(RELEASE_1_3_DIR)), rtl/ and tb/ are the patched
-# ones: age-sim runs them on the RTL, age-sim-netlist on the slice's netlist
-# of SIM_STAGE, and age-sim-fault on a copy of the RTL that ignores the age,
-# where each must fail. From the project's own folder, age-sim-released runs
-# them on release 1.1's RTL, where each must fail too.
+# LONG STOPS
+# The stop runs of the patched slice testbench: age-sim runs them on the RTL,
+# age-sim-netlist on the slice's netlist of SIM_STAGE, and age-sim-fault on a
+# copy of the RTL that ignores the timer age, where each must fail.
+# age-sim-released runs them on the slice's release 1.1 RTL (rtl/ without
+# eco/timer_age.patch), where each must fail too.
 AGE_TESTS := long_stop trickle epoch_edge
 AGE_DIR := build/sims/age
-AGE_FAULT_RTL := $(patsubst rtl/%,$(AGE_DIR)/fault/rtl/%,$(SIM_RTL))
+AGE_FAULT_RTL := $(patsubst $(PATCHED_DIR)/rtl/%,$(AGE_DIR)/fault/rtl/%,$(SIM_RTL))
 
 age-sim: $(addprefix age-sim-,$(AGE_TESTS))
 
-$(addprefix age-sim-,$(AGE_TESTS)): age-sim-%: build/sims/cells/asap7_R.v scripts/bench_sim
-	$(SIM_ENV) scripts/bench_sim $(AGE_DIR)/rtl/$* $* build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) tb/cqm_slice_tb.sv
+$(addprefix age-sim-,$(AGE_TESTS)): age-sim-%: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim
+	$(SIM_ENV) scripts/bench_sim $(AGE_DIR)/rtl/$* $* build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) $(PATCHED_SLICE_BENCH)
 
-age-sim-netlist: $(SIM_SLICE_SOURCES) scripts/bench_sim
+age-sim-netlist: $(PATCHED_SOURCES) $(SIM_SLICE_SOURCES) scripts/bench_sim
 	@status=0; for test in $(AGE_TESTS); do \
-	  $(SIM_ENV) scripts/bench_sim $(AGE_DIR)/$(SIM_STAGE)/$$test $$test $(SIM_SLICE_SOURCES) tb/cqm_slice_tb.sv \
+	  $(SIM_ENV) scripts/bench_sim $(AGE_DIR)/$(SIM_STAGE)/$$test $$test $(SIM_SLICE_SOURCES) $(PATCHED_SLICE_BENCH) \
 	    || status=1; done; exit $$status
 
 # $(1) label, $(2) sources, $(3) what they are
@@ -166,16 +165,16 @@ define age_must_fail
 	done
 endef
 
-age-sim-fault: build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/overdue_ignored.patch
+age-sim-fault: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim eco/faults/overdue_ignored.patch
 	@rm -rf $(AGE_DIR)/fault
 	@mkdir -p $(AGE_DIR)/fault
-	@cp -r rtl $(AGE_DIR)/fault/
+	@cp -r $(PATCHED_DIR)/rtl $(AGE_DIR)/fault/
 	patch -d $(AGE_DIR)/fault -p1 -s --no-backup-if-mismatch < eco/faults/overdue_ignored.patch
-	$(call age_must_fail,fault/run,build/sims/cells/asap7_R.v $(SIM_MACROS) $(AGE_FAULT_RTL) tb/cqm_slice_tb.sv,a sweep that ignores the timer age)
+	$(call age_must_fail,fault/run,build/sims/cells/asap7_R.v $(SIM_MACROS) $(AGE_FAULT_RTL) $(PATCHED_SLICE_BENCH),a sweep that ignores the timer age)
 
-age-sim-released: build/release_1_3/.sources build/sims/cells/asap7_R.v scripts/bench_sim
+age-sim-released: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim
 	@mkdir -p $(AGE_DIR)
-	$(call age_must_fail,released,build/sims/cells/asap7_R.v $(SIM_MACROS) $(SIM_RTL) build/release_1_3/tb/cqm_slice_tb.sv,release 1.1's RTL)
+	$(call age_must_fail,released,build/sims/cells/asap7_R.v $(SIM_MACROS) $(wildcard rtl/*.sv) $(PATCHED_SLICE_BENCH),release 1.1's slice RTL)
 
 .PHONY: age-sim age-sim-netlist age-sim-fault age-sim-released $(addprefix age-sim-,$(AGE_TESTS))
 

@@ -1,7 +1,7 @@
 # Synthesis with gatesyn and equivalence with eqcheck, for each level.
 
 SYNTH_LEVELS := cqm_slice braintree_cqm
-SYNTH_RTL := $(wildcard rtl/*.sv)
+SYNTH_RTL := $(PATCHED_RTL)
 SYNTH_SDC := $(wildcard constraints/*.sdc)
 
 # Parameters of a level's top as NAME=VALUE, for trials only: the design
@@ -20,6 +20,7 @@ EQCHECK_CLOCKS_cqm_slice := core_clk scan_clk
 EQCHECK_CLOCKS_braintree_cqm := core_clk apb_clk scan_clk_a scan_clk_b
 
 $(eval $(call content_stamp,synth,tools/synth.tcl $(SYNTH_RTL) $(SYNTH_SDC) scripts/cell_count))
+$(call stamp,synth): $(PATCHED_SOURCES)
 
 define synth_rules
 # Synthesis runs into a fresh folder whenever its inputs' content changes. A
@@ -29,7 +30,7 @@ define synth_rules
 build/$(1)/synth/.inputs: $(call stamp,synth)
 	rm -rf build/$(1)/synth.new
 	mkdir -p build/$(1)/synth.new
-	SLICE_LIB=$$(SLICE_LIB) gatesyn tools/synth.tcl $(1) build/$(1)/synth.new $$(SYNTH_PARAMETERS_$(1)) \
+	SLICE_LIB=$$(SLICE_LIB) RTL_DIR=$(PATCHED_DIR)/rtl gatesyn tools/synth.tcl $(1) build/$(1)/synth.new $$(SYNTH_PARAMETERS_$(1)) \
 	  > build/$(1)/synth.new/synth.log 2>&1 || { tail -20 build/$(1)/synth.new/synth.log; exit 1; }
 	grep -E 'FLOW-04[026]|PROOF-001' build/$(1)/synth.new/synth.log || true
 	cp $(SYNTH_SDC) build/$(1)/synth.new/

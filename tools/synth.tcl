@@ -40,8 +40,13 @@ read_liberty $libraries
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 # SOURCES
-set sources [concat [lsort [glob -nocomplain rtl/*_pkg.sv]] rtl/$top.sv]
-set options [list -top $top -library_dir rtl -ignore_assertions]
+# RTL_DIR: the RTL folder (the patched copy; rtl/ by default)
+set rtl_dir rtl
+if {[info exists ::env(RTL_DIR)]} {
+  set rtl_dir $::env(RTL_DIR)
+}
+set sources [concat [lsort [glob -nocomplain $rtl_dir/*_pkg.sv]] $rtl_dir/$top.sv]
+set options [list -top $top -library_dir $rtl_dir -ignore_assertions]
 foreach parameter $parameters {
   lappend options -parameter $parameter
 }
@@ -72,7 +77,7 @@ write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
 
 # The same sources and libraries for the equivalence reference.
-set words [list --top $top -y rtl --ignore-assertions]
+set words [list --top $top -y $rtl_dir --ignore-assertions]
 foreach library $libraries {
   lappend words --lib $library
 }
