@@ -85,17 +85,13 @@
       "+test=latency",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=backpressure",
+      "+test=held_ports",
       "+test=doorbell",
       "+test=timers",
       "+test=ring_init",
       "+test=full_ring",
       "+test=bist",
-      "+test=apb",
-      "+test=fence_wrap",
-      "+test=fence_held",
-      "+test=irq_held_port",
-      "+test=irq_wait"
+      "+test=apb"
     ]
   },
   "spec": "doc/plan.rst",

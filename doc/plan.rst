@@ -1123,10 +1123,16 @@ simulator, and its twelve runs take under 40 seconds together.
        PSLVERR until the bridge resynchronizes, an access in the first APB cycle
        after
      -
-   * - ``backpressure``
+   * - ``held_ports``
      - long and random stalls on ``wr0``, ``wr1`` and ``irq``, alone and
        together, threshold 1, ``wr0`` stalled while ``wr1`` flows, each entry
-       once, no interrupt before its entries
+       once, no interrupt before its entries (``backpressure``); then, each
+       from its own reset, streams past 2^15 entries of one slice:
+       ``FENCE`` polled late after a full stream and after a held entry
+       (``fence_wrap``), ``FENCE`` polled while an entry written before it is
+       held (``fence_held``), interrupts fired behind a held entry
+       (``irq_held_port``) and interrupts held by ``irq_ready`` in the
+       slice's queue (``irq_wait``)
      -
    * - ``doorbell``
      - bursts to one saturated slice, event and arm on one ring in one cycle,

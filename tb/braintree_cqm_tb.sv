@@ -1992,7 +1992,7 @@ module braintree_cqm_tb;
     int          stream_ring;
     logic [31:0] status;
 
-    budget = 120000;
+    budget = cycle + 120000;
     bring_up();
     choose_wrap_slice();
     ring        = wrap_ring(40);
@@ -2041,7 +2041,7 @@ module braintree_cqm_tb;
     int park_ring;
     int stream_ring;
 
-    budget = 80000;
+    budget = cycle + 80000;
     bring_up();
     choose_wrap_slice();
     park_ring   = wrap_ring(50);
@@ -2080,9 +2080,11 @@ module braintree_cqm_tb;
     bit     event_pending;
     longint event_due;
     int     waited;
+    int     irqs_before;
 
-    budget = 80000;
+    budget = cycle + 80000;
     bring_up();
+    irqs_before = sb.irqs_seen;
     choose_wrap_slice();
     ring_a = wrap_ring(60);
     ring_b = wrap_ring(61);
@@ -2131,7 +2133,7 @@ module braintree_cqm_tb;
     end
     stop_sources();
     $display("%s: %0d entries of slice %0d after the parked ones, %0d interrupts while they were held",
-             test_name, sb.slice_seen[wrap_slice] - start_seen, wrap_slice, sb.irqs_seen);
+             test_name, sb.slice_seen[wrap_slice] - start_seen, wrap_slice, sb.irqs_seen - irqs_before);
 
     // Release, and the last event to C once its arm has gone in
     release_parked();
@@ -2147,8 +2149,8 @@ module braintree_cqm_tb;
       end
     end
     wait_drain();
-    if (sb.irqs_seen != triggers)
-      sb.fail($sformatf("%0d interrupts came, expected %0d", sb.irqs_seen, triggers));
+    if (sb.irqs_seen - irqs_before != triggers)
+      sb.fail($sformatf("%0d interrupts came, expected %0d", sb.irqs_seen - irqs_before, triggers));
   endtask
 
   // INTERRUPTS WAITING FOR THE PORT
@@ -2162,7 +2164,7 @@ module braintree_cqm_tb;
     longint last_out;
     int     seen;
 
-    budget = 70000;
+    budget = cycle + 70000;
     bring_up();
     choose_wrap_slice();
     ring = wrap_ring(70);
@@ -2209,6 +2211,19 @@ module braintree_cqm_tb;
     else if (last_out - first_out > 40)
       sb.fail($sformatf("the interrupts of slice %0d left over %0d cycles once irq_ready rose", wrap_slice, last_out - first_out));
     $display("%s: %0d interrupts left from cycle %0d to %0d, irq_ready rose at %0d", test_name, seen, first_out, last_out, raised);
+  endtask
+
+  // Short holds, then the four holds past 2^15 entries, each from its own reset
+  task automatic test_held_ports();
+    test_backpressure();
+    wait_drain();
+    test_fence_wrap();
+    wait_drain();
+    test_fence_held();
+    wait_drain();
+    test_irq_held_port();
+    wait_drain();
+    test_irq_wait();
   endtask
 
   // MAIN
@@ -2280,6 +2295,7 @@ module braintree_cqm_tb;
       "core_reset":  test_core_reset();
       "apb_reset":   test_apb_reset();
       "backpressure": test_backpressure();
+      "held_ports":  test_held_ports();
       "doorbell":    test_doorbell();
       "timers":      test_timers();
       "ring_init":   test_ring_init();
