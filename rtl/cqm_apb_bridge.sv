@@ -138,6 +138,7 @@ module cqm_apb_bridge (
   logic req_sync;
   logic open_for_core;
   logic busy;
+  logic core_reset_n;                            // core reset, registered
 
   // The request synchronizer runs through a core reset, so the core side knows whether
   // an access is pending while it is in reset.
@@ -148,19 +149,31 @@ module cqm_apb_bridge (
     .q     ({req_sync, open_for_core})
   );
 
+  // The core reset asserts asynchronously, and its edge may reach some flops of the answer
+  // a cycle before the others, which would leave a mixed answer behind. The core side takes
+  // it through two flops, so all its flops change branch at the same edge.
+  cqm_sync #(.WIDTH(1)) u_core_reset (
+    .clk   (core_clk),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
+    .q     (core_reset_n)
+  );
+
   // While the core is in its init sweep a request is answered at once with an error, and
   // while the APB side resynchronizes it is only echoed.
   // The answer changes only at an edge where ack_seq toggles, in reset too, because the
   // APB side may be taking it at any time after a toggle. A core reset therefore answers
-  // a pending request with an error and leaves an answered one as it is.
+  // a pending request with an error and leaves an answered one as it is. While the APB
+  // side resynchronizes it takes no answer, so the reset may load the error then, which
+  // also gives the answer a value after power-up.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_reset_n) begin
       busy      <= 1'b0;
       core_idle <= 1'b0;
       core_open <= 1'b0;
       reg_req   <= 1'b0;
       ack_seq   <= req_sync;
-      if (req_sync != ack_seq) begin
+      if (req_sync != ack_seq || !open_for_core) begin
         resp_error <= 1'b1;
         resp_rdata <= '0;
       end

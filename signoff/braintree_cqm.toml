@@ -58,7 +58,7 @@ to = [
   "u_xbar.*", "u_regs.*", "u_db_dist.*", "u_steer.*", "u_irq_merge.*", "u_ingress_tx.*", "u_ingress_rx.*",
   "u_slice*", "u_apb_bridge.hold_*", "u_apb_bridge.prdata_q", "u_apb_bridge.pslverr_q",
   "u_apb_bridge.pready_q", "u_apb_bridge.waiting", "u_apb_bridge.resync", "u_apb_bridge.req_seq",
-  "u_apb_bridge.idle_seen", "u_apb_bridge.u_core_status.*"
+  "u_apb_bridge.idle_seen", "u_apb_bridge.u_core_status.*", "u_apb_bridge.u_core_reset.*"
 ]
 reason = "a reset's assertion, which reaches the domain's registers (the APB bridge's status synchronizer among them) as a synchronous reset at once through its synchronizer's clear; the release comes from the synchronizer's second edge"
 
