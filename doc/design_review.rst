@@ -7,7 +7,10 @@ and had only the requirements and the plan. They worked concrete cases through
 it, recomputed its budgets and reported only the faults they could show. The
 first review gave DR-01 to DR-20, and a second review of the revised plan gave
 DR-21 to DR-25. DR-26 and DR-27 are changes made while the design was built,
-reviewed in the same way. Every fix is now in the plan and the design.
+reviewed in the same way. DR-43 to DR-46 and DR-49 are faults found in the
+top after release 1.1 was laid out, and DR-47 and DR-48 came from a review of
+their fixes by a reviewer who had no part in them. Every fix is now in the
+plan and the design.
 
 .. list-table::
    :header-rows: 1
@@ -448,6 +451,70 @@ patched slice cycle by cycle under random traffic.
      - Both mended.
      - none
 
+   * - DR-43
+     - ``wr0`` held with an entry of slice s while ``wr1`` takes 2^15 later
+       entries of s. The accepted prefix compares the two ports' held
+       sequence numbers in a 2^15 window, takes the newer one and jumps past
+       the held entry, so the interrupts behind it leave first, and ``FENCE``
+       written after the held entry reads 1 while it is still held.
+     - serious
+     - A slice's entries wait in the crossbar once 16,384 of them are granted
+       past its oldest entry not yet accepted (interface specification,
+       Interrupts).
+     - ``held_ports`` run (``irq_held_port``, ``fence_held``)
+   * - DR-44
+     - ``irq_ready`` low with three interrupts of slice s in its queue behind
+       five in the top's merge, while 2^15 entries of s pass. The head's tag
+       then reads as not reached, and it never leaves.
+     - serious
+     - The same hold-back, also past the tag of the slice's head interrupt.
+     - ``held_ports`` run (``irq_wait``)
+   * - DR-45
+     - ``FENCE`` met, then 2^15 more entries of one slice. ``FENCE`` was
+       recomputed every cycle in a 2^15 window and read 0 again, and a fence
+       met while another slice was held was lost the same way.
+     - serious
+     - Each count's met flag is kept until the next ``FENCE`` write.
+     - ``held_ports`` run (``fence_wrap``)
+   * - DR-46
+     - An APB read answered at core edge t0, and ``core_rst_n`` asserted
+       before the APB side takes the answer 10 to 15 ns later. The reset
+       cleared ``resp_error`` and ``resp_rdata`` with no toggle, asynchronously
+       to the APB edge that samples them.
+     - serious
+     - The answer changes only with the acknowledge toggle, in reset too. The
+       reset answers a pending request with an error and leaves an answered
+       one as it is.
+     - reasoned; the crossing's reason states it. Zero-delay simulation
+       cannot show the case.
+   * - DR-47
+     - Review of DR-46's fix. The core reset asserts asynchronously, so its
+       edge may reach half of the answer's flops a cycle before the rest:
+       ``ack_seq`` echoes a pending read while part of the answer keeps the
+       previous one, and the fix's held answer keeps the mix (a read without
+       PSLVERR and with stale data, in 4 of 336 reset times in a copy of the
+       bridge with 80 ps of reset skew).
+     - serious
+     - The bridge's core side takes the core reset through two flops
+       (``u_core_reset``), so all its flops change branch at the same edge.
+     - reasoned: the reset into those flops is now a flop output, timed as
+       data. The skewed copy models a case that no longer arises.
+   * - DR-48
+     - Review of DR-46's fix. After power-up ``resp_error`` and
+       ``resp_rdata`` stay unknown until the first answer. No port sees it.
+     - minor
+     - The reset also loads the error answer while the APB side
+       resynchronizes, when it takes no answer.
+     - four-state reset simulation of the RTL
+   * - DR-49
+     - The top's unconstrained-endpoint gate waived every pin of the four
+       slices, so an unconstrained slice pin passed it.
+     - minor
+     - The pattern is removed. The top's floorplan passes with no
+       unconstrained endpoint, and fails on 35 with slice 0's ``core_clk``
+       pin disabled in a scratch SDC.
+     - the flow through the top's floorplan
+
 Cases that did not break the final version, all simulated within the bound
 and with no early fire: quiesce and stalls by a full output queue of 8,190 to
 140,000 cycles at periods of 1 and 128 ticks, a timer started by an event that
@@ -458,3 +525,14 @@ full interrupt queue (the same ``stall`` as the output queue's, run by
 BIST, a core reset in the middle of a stop, ``TIMER_TICK`` written during a
 stop, an epoch in the same cycle as a write-back, a probe check or an S2
 check, and a ring re-created with another period during a stop.
+
+The review of DR-43 to DR-49 also worked, and found sound: ``wr0`` held for
+150,000 cycles while ``wr1`` runs and then the reverse, both ports held,
+``irq_ready`` held for 90,000 cycles, a tag ahead of the grants and a head
+that changes while the flag is registered, all four slices held back at once,
+a ``FENCE`` write and a core reset while held back (in a bench of the
+crossbar, merge and fence with modelled slices); an APB read with the core
+reset asserted in 336 places from 6 ns before to 40 ns after it, core resets
+during pending and busy accesses, and both resets in either order (in a bench
+of the bridge). By reading: the exactness of every compare under the limit,
+freedom from deadlock, and that the limit is reached only under a long hold.

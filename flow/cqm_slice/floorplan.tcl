@@ -26,8 +26,6 @@ foreach inst [$block getInsts] {
 }
 
 set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $target_utilization / $core_height}]
-set die_width [snap_up [expr {$core_width + 2 * $core_margin_x}] $outline_grid_x]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

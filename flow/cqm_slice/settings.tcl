@@ -14,7 +14,10 @@ set macro_libs [dict create slow $sram_libs typical $sram_libs fast $sram_libs]
 
 # FLOORPLAN
 
-set target_utilization 0.53
+# The outline was set at RTL freeze from 53% of that RTL's cells and is fixed
+# since. The timer ages and the top's mends fill it to 56.2% at the floorplan.
+set die_width 63.504
+set target_utilization 0.56
 set core_rows 474                        ;# 127.98 um, the height of the slice row
 set core_margin_x 0.432
 set core_margin_y 0.270
