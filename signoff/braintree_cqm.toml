@@ -55,10 +55,11 @@ reason = "scan flops are swapped in after the floorplan and chains stitched afte
 scheme = "other"
 from = ["core_rst_n", "apb_rst_n"]
 to = [
-  "u_xbar.*", "u_regs.*", "u_db_dist.*", "u_steer.*", "u_irq_merge.*", "u_ingress_tx.*", "u_ingress_rx.*",
+  "u_xbar.*", "u_regs.*", "u_db_dist.*", "u_steer.*", "u_irq_merge.*", "u_fence.*", "u_ingress_tx.*", "u_ingress_rx.*",
   "u_slice*", "u_apb_bridge.hold_*", "u_apb_bridge.prdata_q", "u_apb_bridge.pslverr_q",
   "u_apb_bridge.pready_q", "u_apb_bridge.waiting", "u_apb_bridge.resync", "u_apb_bridge.req_seq",
-  "u_apb_bridge.idle_seen", "u_apb_bridge.u_core_status.*", "u_apb_bridge.u_core_reset.*"
+  "u_apb_bridge.idle_seen", "u_apb_bridge.u_core_status.*", "u_apb_bridge.u_core_reset.*",
+  "u_top_bist.*", "u_map_rx.*", "u_map_tx.*", "u_vec_base.*"
 ]
 reason = "a reset's assertion, which reaches the domain's registers (the APB bridge's status synchronizer among them) as a synchronous reset at once through its synchronizer's clear; the release comes from the synchronizer's second edge"
 
