@@ -13,10 +13,11 @@ reset or a migration and a host can withhold write credits for that long.
 
 Release 1.3 keeps an age of two bits for each running timer, which advances
 with ``now`` whether the walker moves or not, and takes a timer of two epochs
-as expired whatever its deadline reads. The RTL change is a patch
-(``eco/timer_age.patch``) to a copy of the frozen RTL, and it reaches release
-1.1's signed-off slice by a functional ECO. The top keeps its own database and
-takes the new slice views and GDS.
+as expired whatever its deadline reads. The slice's RTL change is a patch
+(``eco/timer_age.patch``) that make applies to a copy of the frozen RTL
+(``build/patched``). Release 1.3 also mends the top's compares of wrapping
+counts and its APB answer under a core reset (Count windows in the top,
+below). Both levels are laid out again from these sources.
 
 The failing case
 ----------------
@@ -128,13 +129,13 @@ passed or the pair reads 01.
 
 Release 1.1 read the running bit in S1 and registered it. Reading it in S2
 instead gives exactly the same bit (DR-41) and saves two 256-to-1 multiplexers,
-which the first version of the change had and whose wires the ECO's router
-could not fit beside the sweep.
+which the first version of the change had and whose wires did not fit beside
+the sweep in the ECO of release 1.1's slice.
 
 Cost
 ----
 
-Synthesis of the patched slice (make build/release_1_3/build/cqm_slice/synth/cqm_slice.v):
+Synthesis of the slice (``make synth-cqm_slice``):
 
 .. list-table::
    :header-rows: 1
@@ -150,15 +151,7 @@ Synthesis of the patched slice (make build/release_1_3/build/cqm_slice/synth/cqm
      - 6,033
 
 The change adds 256 flops (``aged_map``) and removes one (``s2_running``).
-The ECO copies the fan-in cones of the 316 registers and two SRAM inputs whose
-next state differs, 3,613 cells, and sweeps 1,265 dead gates of the old
-cones. Where the new logic is proven equal to a net of release 1.1's netlist
-whose cone the database still holds gate for gate, the database's net is
-taken instead of a copy (386 nets), unless it would take more than 16 new
-loads, such as the root of a reset tree. 3,530 more nets are proven equal but
-not taken, because layout rebuilt or rebuffered their cones under the old
-names: a first version that trusted the names alone gave 141 registers the
-wrong next state, which the sign-off's equivalence check found.
+The slice then has 19 chains of 317 to 318 flops, within the limit of 320.
 
 Test
 ----
@@ -192,152 +185,61 @@ bound. A tick comes every cycle.
      - the S2 check at ``now - deadline`` of exactly 2^15 (DR-37)
 
 ``make age-sim``, run in release 1.3's copy of the project, runs the three on
-the patched RTL, ``make age-sim-netlist`` on the slice's netlist after the ECO,
+the patched RTL, ``make age-sim-netlist`` on the slice's final netlist,
 and ``make age-sim-fault`` on a copy of the patched RTL that ignores the age
 (``eco/faults/overdue_ignored.patch``), where each must fail.
 ``make age-sim-released`` runs them on release 1.1's RTL, where each must fail
 too. Every run of the slice testbench and of the top's testbench passes
 unchanged on the patched RTL.
 
-ECO
----
+Count windows in the top
+------------------------
 
-``make eco-1-3-cqm_slice`` brings the change into release 1.1's signed-off
-slice database (``build/cqm_slice/final``) in one scripted stage
-(``flow/functional_eco.tcl``, settings in ``flow/cqm_slice/eco_settings.tcl``):
+The top compares a slice's 16-bit wrapping counts (each entry's sequence
+number in the crossbar, the accepted prefix, each interrupt's tag and the
+fence's snapshot) within a window of 2^15. In releases 1.1 and 1.2 nothing
+kept them there. With one write port held and the other running, the prefix
+jumped past the held entry once the two lay 2^15 apart, so the interrupts
+behind it left first and ``FENCE`` read 1 early. An interrupt that waited in
+its slice's queue while 2^15 entries passed was never released, and a met
+fence read 0 again 2^15 entries later (DR-43 to DR-45).
 
-#. Synthesis of the patched RTL copy, with release 1.1's script and
-   constraints.
-#. ``scripts/eco_patch`` compares the fan-in cone of every register, clock
-   gate, SRAM input and output port in the old and the new synthesized
-   netlists, from register outputs, ports and constants. A cone whose
-   structure differs is judged by its function: by all values of its inputs
-   where it has 20 or fewer, otherwise by a SAT miter of the two whole cones.
-   Only the cones that differ in function are copied. Where a net of the new
-   cone is proven equal to a net of the old netlist whose cone the database
-   still holds, gate for gate by function, the database's net is taken.
-#. The copied cells and the new flops (scan twins of the synthesized ones)
-   are created, each new flop on its neighbour's scan enable net. The changed
-   registers' data pins move to the new cones, and the gates that fed only the
-   old cones are swept. A dead gate that reads a port's net stays, with its
-   other inputs tied low by a new tie cell, so that the port's net keeps its
-   pins and wires; the dead cone behind it goes. The flop that the new RTL
-   dropped leaves its chain.
-#. Each new flop goes into the nearest chain that is shorter than the target,
-   in front of an existing flop, which keeps every chain on one shift clock,
-   so no lockup latch is needed. The chain file is written again.
-#. With every start cell fixed, a global placement of the new cells alone
-   spreads them over the free sites beside their fanin and fanout, and the
-   legalizer places them with the start cells locked. Placement blockages
-   over the ports' wires on M1 and M2, a site and a half wider on each side,
-   keep new cells from under them while new cells are placed, here and in
-   the repair rounds. The new flops are then
-   clustered by place, as the tree builder clusters sinks, into 16 groups of
-   about 16 (at most 24, the tree builder's leaf size), and each group gets a
-   new leaf buffer at its middle, of the master of the nearest leaf of the
-   sweep's clock tree and on that leaf's parent net (Clock leaves, below).
-   Repair then buffers the new nets and sizes the new cells, with every start
-   cell and the clock tree dont_touch.
-#. Only the nets whose pins changed lose their wires, and the router routes
-   them, with the wires of the slice's port nets held fixed, since the top's
-   release 1.1 routes end on them and the abstract gives each port the wire
-   on its pin layer. The router goes on from its own wires for up to five
-   calls while its count falls. Where it still leaves violations, the nets
-   with a wire near a marker lose their wires and are routed again: near
-   each marker's box widened by 1 um while at most 400 markers are left,
-   else in each 5 um bin with a marker and 2 um round it. Port nets and the
-   clock tree keep their wires there too. New wires stay under release 1.1's
-   abstract: its obstructions leave a strip of 0.3 um open along the bottom
-   and top edges on M3 to M6, and M6 above the SRAMs' row, where the top's
-   wires run, so routing obstructions cover those parts of each layer except
-   round the shapes that stay there. An ECO without them laid new M6 wires
-   in the bottom strip, which the top's routing and LVS checks read as
-   spacing faults and shorts against the top's own wires.
-#. On extracted wires, a repair round mends setup, hold and slew where the
-   change needs it, again only on new cells and the nets into them, and the
-   changed nets are routed again. Fill and supply connections are restored.
-#. The ECO's record (``eco_changes.txt``) lists every cell added and removed
-   and every net routed again. ``make frozen-except`` writes the slice's
-   ``[frozen]`` table from it.
+- The crossbar holds a slice's entries once 16,384 of them have been granted
+  past its oldest entry not yet accepted, or past the tag of its head
+  interrupt. Every compare then stays exact. The limit is reached only while
+  a port is held, so throughput and latency are unchanged.
+- Each fence count keeps its met flag until the next ``FENCE`` write.
+- The APB bridge changes its answer only with the acknowledge toggle, in a
+  core reset too, and takes the core reset through two flops (DR-46 to
+  DR-48).
+- The flow's check for unconstrained endpoints waives no slice pin (DR-49).
 
-The slice's views and GDS are then written from the ECO's database, and the
-top's GDS is merged again with them (``make release-1-3-layout``). The top's
-own database, DEF and cells are release 1.1's. ``make check-slice-abstract``
-(``scripts/abstract_pins``) compares the new abstract with release 1.1's:
-every pin must have the same shapes, and every obstruction on a metal or via
-layer must lie inside one of release 1.1's, since the top's wires run where
-that abstract left a layer open. ``make check-slice-abstract-fault`` shows it
-failing on a pin rectangle moved by a track, on an obstruction planted in
-the open strip along the bottom edge, and on a missing abstract.
+The ``held_ports`` run of the top-level testbench drives the four cases
+(``fence_wrap``, ``fence_held``, ``irq_held_port``, ``irq_wait``). Each of
+them fails on release 1.2's RTL and passes on release 1.3's.
 
-Clock leaves
-------------
+Layout
+------
 
-The new flops hang on new leaf buffers, not on the start's leaves, which the
-description of this release asked for. The start's ungated tree, which clocks
-the sweep's maps, has 48 leaves of up to 24 sinks, each packed into a few
-microns among other cells, and the 15 leaves that clock ``running_map`` beside
-the sweep are full. Release 1.3's record (runs/release_1_3.rst) has the
-attempts with start leaves: each new flop on the nearest leaf with fewer than
-27 sinks (attempt 6) gave 160 ps of clock slew against 60 and 93 ps of port
-skew against 50, and flop leaves of up to 30 sinks gave 200 ps and 68 ps,
-because the leaves near the sweep fill first and the rest of the new flops
-hang tens of microns from their leaf, whose long wire then slows the leaf
-and the clock gates behind it. So each group of new flops gets a buffer of
-the tree's own leaf master on the parent net of the nearest start leaf: the
-start's leaves, their sinks and their places are unchanged, the parent nets
-gain a sink each, and the ``[frozen]`` clock tree check lists the new buffers
-with the new flops. A new leaf buffer beside each full start leaf (attempt 7)
-failed as well, because the placer spread each buffer's flops far from it; the
-buffers are therefore placed after the flops, at the middle of each group.
+Both levels are laid out again by the project's flow from the patched
+sources. The slice's outline stays at the RTL freeze's 63.504 x 128.520 um,
+now at 56.2% utilization at the floorplan. The functional ECO that first
+brought the timer ages into release 1.1's slice is recorded in
+runs/release_1_3.rst. Its scripts stay in the tree
+(``flow/functional_eco.tcl``, ``flow/cqm_slice/eco_settings.tcl``,
+``scripts/eco_patch``, ``scripts/frozen_except``, ``scripts/abstract_pins``,
+``tools/release_1_3.mk``) and run at commit d6370c5, outside make signoff and
+make test.
 
 Sign-off
 --------
 
-``signoff/cqm_slice_1_3.toml`` includes the slice's locked limits, takes the
-patched RTL and testbench and the ECO's layout, and has a ``[frozen]`` table
-on release 1.1's final slice DEF that keeps the pins, the pin order, the
-outline, the placement and the clock tree. Its ``except`` list, written from
-the ECO's record, holds the 1,241 removed cells (the last ECO's) and the
-256 new flops and 16 new leaf buffers, which are new sinks of the clock
-tree. Its goals bound the cells added (at most
-4,800: 3,613 copied, 256 flops and up to a quarter of the copied cells in
-repair) and the nets routed again (at most 11,000: the 5,270 whose pins
-changed and those of the router's crowded windows).
-``signoff/braintree_cqm_1_3.toml`` takes the new slice views and GDS on the
-top's own release 1.1 DEF. It has no ``[frozen]`` table, because with its
-layout unchanged the start would be its final DEF itself.
-
-The last ECO (attempt 16 in runs/release_1_3.rst, on a working tree at
-commit 6034670) gives:
-
-- ``cqm_slice_1_3``: every check passes but the goal on cells added and the
-  record, which only a ``--record`` run writes: equivalence with the
-  resynthesized RTL, the RTL proof, the ``[frozen]`` check, clocks (slew
-  32.2 ps, port skew 28.8 ps), slack (setup +19.3 ps at SS, hold +0.1 ps at
-  FF), routing, DRC, LVS, power (34.53 mW), IR, and 28 of 30 mutants. Cells
-  added are 4,996 against the plan's 4,800, a goal that every attempt since
-  the clock fix missed and that stays pending: the repair buffers the copied
-  nets, which synthesis leaves unbuffered, with 727 cells at placement and
-  about 300 more after routing.
-- ``braintree_cqm_1_3``: LVS finds 4 shorts and routing 55 markers on M3,
-  V3, M4 and M5, all within 0.4 um of the slices' bottom edge, between the
-  top's wires and new slice wires in the strip that release 1.1's abstract
-  leaves open. The ECO's routing obstructions keep the strips clear except
-  within 0.1 um of the shapes already there, since nearer obstructions read
-  as spacing faults against those shapes. ``make check-slice-abstract``
-  fails on the same wires. Its other checks pass: setup +11.6 ps, hold
-  +3.8 ps.
-- The project's checks on the ECO's netlists pass: the stop runs on the
-  slice's netlist, the four-state reset, BIST and shift simulations, flat
-  timing across both levels (func setup +10.5 ps at SS, hold +1.4 ps at FF;
-  shift hold +4.8 ps), shift IR (0.48% worst) and the SLVT share (5.8%).
-
-Release 1.3 is therefore not signed off. A trial on release 1.1's slice
-database, outside the flow, showed that obstructions given a minimum spacing
-of their own (``setMinSpacing``) may come to 0.05 um of the shapes without
-a router marker, which still leaves M3's next track free, while at 0.03 um
-the router reports 7,452 end-of-line and corner markers. The next attempt
-should therefore obstruct the top's own wires where they cross a slice,
-taken from the top's release 1.1 DEF into the slice's coordinates for all
-four slices, and run the top's sign-off first.
+On a build on this machine of commit ff9d947 (run record Release 1.3, New
+layout), whole ``signoff run --record`` runs gave SIGNOFF PASS on
+``cqm_slice`` (28 checks: setup +50.3 ps at SS, hold +7.4 ps at FF, 33.95 mW,
+IR 0.31%, 28 of 30 mutants) and SIGNOFF PASS (29 checks) on ``braintree_cqm`` (setup
++40.9 ps, hold +4.5 ps, 187.88 mW, IR 1.51%, 26 of 30 mutants). Flat timing
+across both levels passes (func setup +31.8 ps, hold +5.1 ps; shift hold
++5.1 ps), and so do the stop runs, the ``recreate`` run and the project's
+simulations of the final netlists. The clean-checkout release run has not
+been made.

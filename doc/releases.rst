@@ -207,14 +207,50 @@ Changes against release 1.1:
      - none
 
 
-Release 1.3, under way
-======================
+Release 1.3
+===========
 
-Release 1.3, the timer bound for stalls and quiesce of any length, is not a
-release yet. On its last ECO (a working tree at commit 6034670, not a
-clean-checkout run) the slice's sign-off passes every check but the goal on
-cells added, which stays pending, and flat timing across both levels passes,
-but the top's sign-off against the new slice fails LVS and routing on new
-slice wires at the slices' bottom edge. The runs so far are in the run
-record Release 1.3, and no commit is listed above until a clean-checkout run
-signs both levels off.
+Release 1.3 removes the timer bound's limit on the length of a stall or
+quiesce, by a two-bit age for each timer in the slice (Release 1.3: timers
+through stops of any length), and mends the top's compares of wrapping
+counts, the fence's hold and the APB answer under a core reset (DR-43 to
+DR-49). Both levels are laid out again from these sources
+(``runs/release_1_3.rst``, New layout).
+
+Release 1.3 is not yet listed in the table above: its clean-checkout
+``make signoff`` and ``signoff run --release`` have not been run. On a build
+on this machine of commit ff9d947, whole ``signoff run --record`` runs
+gave SIGNOFF PASS on ``cqm_slice`` (28 checks) and SIGNOFF PASS (29 checks) on
+``braintree_cqm``, and the project's checks passed on the final netlists
+(README, Targets and results).
+
+Changes against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - change
+   * - interface specification
+     - Timer bound with no limit on the length of a stop; the crossbar's
+       hold-back of a slice's entries at 16,384 past a held entry or a
+       waiting interrupt; ``FENCE`` kept at 1 until the next write; the APB
+       answer under a core reset; the points that the specification had left
+       open (unmapped records, ``cfg_addr`` spaces, two-word tables, unlisted
+       register bits, BIST status, the timer bound at the ``irq`` port,
+       doorbells against records and context writes)
+   * - slice RTL, as ``eco/timer_age.patch`` on a copy
+     - ``aged_map`` beside ``running_map``; the walker and the pipe's S2
+       check take a timer of two epochs as expired
+   * - top RTL
+     - ``cqm_xbar`` hold-back, ``cqm_fence`` met flags, ``cqm_apb_bridge``
+       answer and reset
+   * - testbench
+     - the scoreboard without release 1.1's exception (was release 1.2's
+       patch), the ``held_ports`` run, and the slice testbench's ``recreate``
+       and stop runs (``eco/testbench.patch``, ``eco/testbench_1_3.patch``)
+   * - flow
+     - the slice's outline fixed at 63.504 x 128.520 um in its settings; the
+       top's unconstrained-endpoint check waives nothing
+   * - layouts and views
+     - all new, the top's pins included

@@ -4,9 +4,11 @@ Release 1.3
 
 Release 1.3 removes the Timer bound's limit on the length of a stall or
 quiesce (Release 1.3: timers through stops of any length). The slice's RTL
-gets a two-bit age for each timer, in a patched copy, and the change is
-brought into release 1.1's signed-off slice database by a functional ECO. The
-top keeps its own release 1.1 database and takes the new slice views and GDS.
+gets a two-bit age for each timer, in a patched copy. The change was first
+brought into release 1.1's signed-off slice database by a functional ECO
+(the sections up to Room on the clock tree), whose slice shorted the top's
+wires at the slice's edge. Release 1.3 was then laid out again at both
+levels, with the top's count-window mends as well (New layout, at the end).
 
 What changed
 ============
@@ -291,3 +293,98 @@ margin of 10 ps.
 Not run for release 1.3: the top's sign-off, the clean-checkout ``make
 signoff``, ``signoff run --release``, ``make handoff`` and ``make check-pins``
 on the ECO's databases.
+
+New layout
+==========
+
+Both levels laid out again by the project's flow from the patched sources:
+the slice's timer ages (``eco/timer_age.patch``) and the top's mends of its
+count windows, fence and APB answer (DR-43 to DR-49). The ECO scripts above
+stay in the tree and run at commit d6370c5; make no longer calls them.
+
+First top run, slice too wide
+-----------------------------
+
+The slice's floorplan derived its width from 53% of its cells. With the
+timer ages that gave 67.392 um instead of the RTL freeze's 63.504, and the
+top's row, built from the slice's width, no longer fitted its channels:
+
+::
+
+    outline: cells 3245.3 um2, macros 1264.0 um2, core 66.528 x 127.980 um, die 67.392 x 128.520 um, utilization 53.0%
+    router violations: 93711
+
+The slice's outline is now fixed at 63.504 x 128.520 um in its settings, as
+the die-area goal has it, which puts its utilization at 56.2% at the
+floorplan and 57.3% after global placement. The floorplan check's target
+follows (56%, within 3 points); the plan's 53% held at the RTL freeze.
+
+Constraint gate
+---------------
+
+With the top's pattern of waived slice pins removed, the top's floorplan
+passed the unconstrained-endpoint gate with none. In a scratch copy of the
+SDC with slice 0's ``core_clk`` pin disabled it failed, as it must:
+
+::
+
+    GATE FAILED: 36 constraint failures, first: Warning: There are 35 unconstrained endpoints.
+
+Results
+-------
+
+Commit ff9d947, one ``make`` of each stage on this machine (slice about
+4 minutes to its views, top about 9 minutes to its ECO stage, 4 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``cqm_slice``
+     - ``braintree_cqm``
+   * - synthesized cells (flops)
+     - 17,636 (6,033)
+     - 27,527 (9,624)
+   * - own timer, setup and hold at the signed-off stage (ps)
+     - +47.8, +11.0 (final)
+     - +31.8, +5.1 (ECO stage)
+   * - router markers
+     - 0
+     - 0
+   * - sign-off verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS (29 checks)
+   * - sign-off setup at SS, hold at FF (ps)
+     - +50.3, +7.4
+     - +40.9, +4.5
+   * - clock slew, port skew (ps)
+     - 24.4, 8.0
+     - 25.4, 15.6
+   * - power (mW), IR drop
+     - 33.95, 0.31%
+     - 187.88, 1.51%
+   * - mutants (all, control)
+     - 28 of 30, 19 of 20
+     - 26 of 30, 17 of 20
+
+The top's first whole sign-off run failed ``crossings`` alone: the core
+reset, which reaches every register of its domain as a synchronous reset,
+was listed for the top's units but not for the fence, the top's BIST engine
+and the SRAM wrappers, which the check now found::
+
+    fail reset/core_rst_n: core_rst_n to u_fence.entries_met[0]: stage 1 of 2 (u_fence.entries_met[0]) must feed one flip-flop of its own clock and nothing else, ...
+
+Those units joined the reset's listed destinations with the same reason, and
+the second whole run, with ``--record``, gave the verdict in the table.
+
+The project's checks on the final netlists, run one by one on the same
+build: flat timing passes (func setup +31.8 ps at SS and hold +5.1 ps at FF,
+shift hold +5.1 ps at FF); the recreate run and the three stop runs pass on
+the RTL and the slice's final netlist and fail on their planted faults and,
+for the stop runs, on the slice's release 1.1 RTL; the reset simulation
+(8 control outputs known), BIST (15 SRAMs) and the shift simulations (slice
+19 chains of 317 to 318 flops, block 107 chains of 310 to 318) pass; shift IR
+is 0.51% at worst (window A, VSS) and the SLVT share 3.5%.
+The functional IR of both levels added is 2.28% at 1.25 times the
+workload's power. The hold buffer census was not run on this build.
+

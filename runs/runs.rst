@@ -321,3 +321,33 @@ with the SRAMs (and, at the top, the slices) from the detailed placement log.
      - 0 (sign-off DRC)
      - 3,709.6 (cells, sign-off)
      - `release_1_3.rst`
+   * - new layout of release 1.3 at commit ff9d947, first top run
+     - ``braintree_cqm``
+     - detailed route stopped: the slice's derived outline was 67.392 um wide
+     - -38.3 (clock tree stage, own timer)
+     - -412.9
+     - not reached
+     - not read
+     - 93,711 router markers
+     -
+     - `release_1_3.rst`
+   * - new layout of release 1.3 at commit ff9d947
+     - ``cqm_slice``
+     - final, GDS and views; SIGNOFF PASS, recorded
+     - +50.3 (sign-off, both modes)
+     - 0
+     - +7.4 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 4,881.3 (cells 3,617.3, SRAMs 1,264, sign-off)
+     - `release_1_3.rst`
+   * - new layout of release 1.3 at commit ff9d947
+     - ``braintree_cqm``
+     - ECO stage and GDS; SIGNOFF PASS, recorded
+     - +40.9 (sign-off, both modes, against the slice's views)
+     - 0
+     - +4.5 ps at FF
+     - 0
+     - 0 (sign-off DRC)
+     - 46,603 (cells 6,832, SRAMs and slices 39,771, sign-off)
+     - `release_1_3.rst`
