@@ -135,6 +135,31 @@ recreate-sim-fault: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_
 	@cat $(RECREATE_DIR)/fault.txt
 	@grep -q -E '^FAIL bench recreate .*interrupt' $(RECREATE_DIR)/fault.txt
 
+# APB RESET WITH THE CORE BUSY
+# The top testbench's apb_reset run on the RTL, and on a copy of the RTL whose
+# APB bridge reads its core side idle while that side still serves an access,
+# where it must fail on an access served before the dropped one has completed.
+APB_RESET_DIR := build/sims/apb_reset
+APB_RESET_BENCH := model/cqm_ref_model.sv tb/cqm_scoreboard.sv tb/cqm_apb_if.sv tb/cqm_registers.sv tb/braintree_cqm_tb.sv
+APB_RESET_FAULT_RTL := $(patsubst $(PATCHED_DIR)/rtl/%,$(APB_RESET_DIR)/fault/rtl/%,$(SIM_RTL))
+
+apb-reset-sim: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim $(APB_RESET_BENCH)
+	BENCH_TOP=braintree_cqm_tb $(SIM_ENV) scripts/bench_sim $(APB_RESET_DIR)/rtl apb_reset build/sims/cells/asap7_R.v \
+	  $(SIM_MACROS) $(SIM_RTL) $(APB_RESET_BENCH)
+
+apb-reset-sim-fault: $(PATCHED_SOURCES) build/sims/cells/asap7_R.v scripts/bench_sim $(APB_RESET_BENCH) eco/faults/bridge_idle_busy.patch
+	@rm -rf $(APB_RESET_DIR)/fault
+	@mkdir -p $(APB_RESET_DIR)/fault
+	@cp -r $(PATCHED_DIR)/rtl $(APB_RESET_DIR)/fault/
+	patch -d $(APB_RESET_DIR)/fault -p1 -s --no-backup-if-mismatch < eco/faults/bridge_idle_busy.patch
+	if BENCH_TOP=braintree_cqm_tb $(SIM_ENV) scripts/bench_sim $(APB_RESET_DIR)/fault/run apb_reset build/sims/cells/asap7_R.v \
+	    $(SIM_MACROS) $(APB_RESET_FAULT_RTL) $(APB_RESET_BENCH) > $(APB_RESET_DIR)/fault.txt; then \
+	  cat $(APB_RESET_DIR)/fault.txt; echo "the apb_reset run passed a bridge that reads idle while it serves an access"; exit 1; fi
+	@cat $(APB_RESET_DIR)/fault.txt
+	@grep -q -E '^FAIL bench apb_reset .*completed without an error .*while the core still held' $(APB_RESET_DIR)/fault.txt
+
+.PHONY: apb-reset-sim apb-reset-sim-fault
+
 # LONG STOPS
 # The stop runs of the patched slice testbench: age-sim runs them on the RTL,
 # age-sim-netlist on the slice's netlist of SIM_STAGE, and age-sim-fault on a
