@@ -68,7 +68,7 @@ ci-function: $(PATCHED_SOURCES)
 	signoff lock
 	signoff run signoff/cqm_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/cqm_slice
 	signoff run signoff/braintree_cqm.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_ci/braintree_cqm
-	$(MAKE) -j 4 recreate-sim recreate-sim-fault age-sim age-sim-fault age-sim-released
+	$(MAKE) -j 4 recreate-sim recreate-sim-fault age-sim age-sim-fault age-sim-released apb-reset-sim apb-reset-sim-fault
 
 ci-flow: gpl-cqm_slice
 

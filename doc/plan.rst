@@ -1119,9 +1119,14 @@ simulator, and its twelve runs take under 40 seconds together.
        PSLVERR through init, tables cleared, an access in the first cycle after
      -
    * - ``apb_reset``
-     - APB reset alone during a pending table write, core traffic unharmed,
-       PSLVERR until the bridge resynchronizes, an access in the first APB cycle
-       after
+     - APB reset alone during a pending table write and during a table read,
+       core traffic unharmed, PSLVERR until the bridge resynchronizes, an
+       access in the first APB cycle after; then twice an APB reset while an
+       interrupt held at ``irq`` holds a ``VEC_BASE`` write in the core, the
+       two rounds one access apart since their own APB reset, so that the
+       dropped access is made with each value of the bridge's sequence bit:
+       every access that starts while the write is held completes with
+       PSLVERR, and the write takes effect
      -
    * - ``held_ports``
      - long and random stalls on ``wr0``, ``wr1`` and ``irq``, alone and

@@ -815,6 +815,10 @@ module braintree_cqm_tb;
   endtask
 
   // APB RESET
+  localparam int HELD_RING  = 40;          // a ring with an interrupt at every entry
+  localparam int HELD_QUEUE = 700;          // the receive queue mapped to it
+  bit            write_held;                // irq is held with a dropped write in the core
+
   // Holds the APB reset for some edges and returns just after an edge, so that an access
   // requested at once is offered in the first cycle after the release.
   task automatic apb_reset_pulse(int apb_cycles);
@@ -908,6 +912,93 @@ module braintree_cqm_tb;
     wait_cycles(200);
     stop_traffic();
     regs.check_counters();
+
+    // Reset while the core still holds the dropped access, once with each value of
+    // the bridge's sequence bit: the two rounds differ by one access since their reset.
+    regs.write_context(HELD_RING, ring_context(HELD_RING, 8, 0, 7));
+    regs.map_queue(0, HELD_QUEUE, HELD_RING);
+    apb_reset_held_write(0, 201, 32'h0000_1A20);
+    apb_reset_held_write(1, 202, 32'h0000_2B40);
+  endtask
+
+  // A VEC_BASE write waits while an interrupt is held at irq, so its APB transfer is
+  // dropped by the reset while its core-side access goes on. Until that access has
+  // completed in the core every access fails; the write itself completes.
+  task automatic apb_reset_held_write(int extra_reads, int func, logic [31:0] value);
+    localparam int HOLD_APB_CYCLES = 150;   // the reset and the accesses after it, within APB_TIMEOUT
+    logic [31:0] rdata;
+    bit          error;
+    apb_status_t status;
+    int          failed;
+    int          waited;
+
+    apb_reset_pulse(3);
+    first_accesses_after_apb_reset(0);
+    repeat (extra_reads)
+      regs.check(ADDR_VEC_BASE + 16'(4 * func));
+
+    // An interrupt held at irq
+    set_ready(100, 100, 0);
+    arm_ring(HELD_RING);
+    wait_sources();
+    send(0, HELD_QUEUE);
+    wait_sources();
+    waited = 0;
+    while (irq_valid !== 1'b1 && waited < 2000) begin
+      next_cycle();
+      waited++;
+    end
+    if (irq_valid !== 1'b1) begin
+      sb.fail("no interrupt came to irq to be held");
+      set_ready(100, 100, 100);
+      return;
+    end
+
+    // The write waits, and the reset drops its transfer.
+    status = APB_DONE;
+    fork
+      regs.access(1, ADDR_VEC_BASE + 16'(4 * func), value, rdata, error, status);
+    join_none
+    wait (apb_bus.penable === 1'b1);
+    repeat (20) @(posedge apb_clk);
+    if (!regs.busy) begin
+      sb.fail("a VEC_BASE write completed while an interrupt was held at irq");
+      set_ready(100, 100, 100);
+      return;
+    end
+    apb_reset_pulse(3);
+    if (regs.busy || status != APB_ABORTED)
+      sb.fail("the VEC_BASE write in flight at the APB reset was not dropped");
+
+    // Every access that starts while the write is held fails.
+    apb_rst_n  = 1;
+    write_held = 1;
+    failed     = 0;
+    fork
+      begin
+        repeat (HOLD_APB_CYCLES) @(posedge apb_clk);
+        write_held = 0;
+        set_ready(100, 100, 100);
+      end
+    join_none
+    while (write_held) begin
+      regs.raw(0, ADDR_ID, 0, rdata, error);
+      if (!error) begin
+        sb.fail($sformatf("an access after an APB reset completed without an error (read %h) while the core still held the write that the reset dropped (%0d extra reads)",
+                          rdata, extra_reads));
+        break;
+      end
+      failed++;
+    end
+    wait (!write_held);
+    if (failed == 0)
+      sb.fail("no access was made while the write was held");
+    $display("note: %0d accesses failed while the dropped write was held (%0d extra reads)", failed, extra_reads);
+
+    // The write completed in the core, and the next accesses are served.
+    first_accesses_after_apb_reset(0);
+    sb.register_written(ADDR_VEC_BASE + 16'(4 * func), value);
+    regs.check(ADDR_VEC_BASE + 16'(4 * func));
   endtask
 
   // BACKPRESSURE

@@ -86,6 +86,13 @@ Closed:
   each fail on release 1.2's RTL; reviewed by a reviewer who had no part in
   the change, whose two findings on the APB bridge are fixed (DR-47, DR-48).
 - The flow's unconstrained-endpoint check waives no slice pin (DR-49).
+- An APB reset while the core still serves the dropped access: the
+  `apb_reset` run holds a `VEC_BASE` write in the core with an interrupt
+  held at `irq`, resets the APB side in two rounds one access apart, and
+  requires PSLVERR on every access until the write has completed. It fails
+  on a planted bridge fault whose core side reads idle while busy
+  (`make apb-reset-sim-fault`, `eco/faults/bridge_idle_busy.patch`), which
+  the run passed before these rounds were added.
 - Both levels laid out again and signed off on this machine's build: `cqm_slice` SIGNOFF PASS (28 checks) and `braintree_cqm` SIGNOFF PASS (29 checks), recorded in `runs/signoff.csv`.
 - The project's own checks on the final netlists, each seen to fail on a
   bad input: flat timing, shift simulation through every chain at both
@@ -133,6 +140,7 @@ The test command, which CI runs:
 It runs the sign-off command's function checks on both levels (lock, design,
 bench, coverage and mutants), the `recreate` run and the stop runs with
 their planted faults and on the slice's release 1.1 RTL (which must fail),
+the top testbench's `apb_reset` run with its planted bridge fault,
 the slice's flow through global placement with chain stitching, the
 equivalence proof of that netlist against the RTL, the early constraint
 checks of both levels and the floorplan check with its planted fault. `.ci/run` passed in 36.6 minutes from a clean clone of commit 785148a,
@@ -162,7 +170,8 @@ Other targets: `make place-LEVEL`, `make final-LEVEL` (routed, with GDS),
 `make slvt-share`, `make ir-total`, `make ir-breakdown`, `make bump-sources`,
 `make pin-table`, `make check-pins`, `make check-floorplan-LEVEL`, their
 `-fault` targets, `make handoff` (below), `make recreate-sim`,
-`make age-sim` and `make model` (the Murphi models, outside CI).
+`make age-sim`, `make apb-reset-sim` and `make model` (the Murphi models,
+outside CI).
 
 Required tools: the sign-off command `signoff` (the project's sign-off: only
 SIGNOFF PASS counts as signed off), the synthesis, place-and-route,
