@@ -11,8 +11,10 @@ registers and three SRAMs).
 
 ![braintree_cqm after routing](doc/img/braintree_cqm_routed.png)
 
-**Status: release 1.3, laid out again at both levels; `cqm_slice` and `braintree_cqm` give SIGNOFF PASS on this machine's build
-of commit ff9d947; the clean-checkout release run has not been made.****
+**Status: release 1.3, laid out again at both levels; `cqm_slice` and
+`braintree_cqm` give SIGNOFF PASS on this machine's build of commit b055f64,
+whose design inputs are those of commit ff9d947; the clean-checkout release
+run has not been made.**
 Release 1.3 brings two changes. The slice keeps a two-bit age for each
 moderation timer, so the timer bound holds through stalls and quiesce of any
 length ([doc/release_1_3.rst](doc/release_1_3.rst)). The top keeps each
@@ -31,6 +33,12 @@ layouts of commit ff9d947, made stage by stage with `make`, and from whole
 run one by one on the same build (runs/release_1_3.rst, New layout). The
 clean-checkout `make signoff`, `signoff run --release` and the release entry
 in doc/releases.rst are still to come.
+
+Commit b055f64 adds two rounds to the top testbench's `apb_reset` run and
+changes no design input. Both levels were built again from the committed
+files on this machine, and whole `signoff run --record` runs gave SIGNOFF
+PASS at both levels with every recorded figure unchanged (`runs/signoff.csv` as before;
+the top's bench, gatesim, coverage and mutants ran with the new rounds).
 
 ## Targets and results
 
