@@ -117,8 +117,9 @@ Open, and known weaknesses:
 - Not run on release 1.3's build: the hold buffer census (`make
   hold-census`), the planted faults of the analyses and simulations other
   than the stop runs' and `recreate`'s, and `make ir-breakdown`.
-- CI took 36.6 minutes, above its 20-minute aim, mostly in the mutants of
-  both levels, whose bench now holds the long `held_ports` run.
+- CI meets its 20-minute aim only on a machine it has to itself: 12.8
+  minutes alone at commit b055f64, 36.6 minutes beside a sign-off run at
+  commit 785148a, mostly in the mutants of both levels.
 - Power, IR and every timing figure through an SRAM are estimates: the kit's
   SRAMs have typical-only views and no power model, so their power is the
   specification's estimate at an access every cycle.
@@ -151,9 +152,10 @@ their planted faults and on the slice's release 1.1 RTL (which must fail),
 the top testbench's `apb_reset` run with its planted bridge fault,
 the slice's flow through global placement with chain stitching, the
 equivalence proof of that netlist against the RTL, the early constraint
-checks of both levels and the floorplan check with its planted fault. `.ci/run` passed in 36.6 minutes from a clean clone of commit 785148a,
-with an empty home folder and a sign-off run beside it; the later commits
-change the top's crossing list, documents and records.
+checks of both levels and the floorplan check with its planted fault.
+`.ci/run` passed in 12.8 minutes from a clean clone of commit b055f64, with
+an empty home folder and nothing else running; the later commits change the
+README only.
 
 The slice's RTL and testbench patches (`eco/`) are applied to a copy of
 `rtl/` and `tb/` in `build/patched`, which synthesis, the simulations and
